@@ -35,20 +35,20 @@ stated shift, and sums saturate at the bounds of their field.
 
 .. table:: Numeric formats
 
-   ===================  ==========================  =========================
-   Quantity             Format                      Unit
-   ===================  ==========================  =========================
-   z                    16-bit two's complement     5 um
-   t                    16-bit two's complement     2 ps
-   iz, it               8-bit unsigned              1/256 of a step per sigma
-   nz, nt               8-bit unsigned, saturating  1/8 sigma
-   chi2                 12-bit unsigned, saturating 1/4 sigma squared
-   weight w             8-bit unsigned              1/255
-   S                    16-bit unsigned, saturating 1/255
-   p                    8-bit unsigned, saturating  1/256
-   sum of p             16-bit unsigned, saturating 1/256
-   sum of p z, p t      32-bit signed, saturating   1/256 step
-   ===================  ==========================  =========================
+   ====================  ==============================  ===========================
+   Quantity              Format                          Unit
+   ====================  ==============================  ===========================
+   z                     16-bit two's complement         5 um
+   t                     16-bit two's complement         2 ps
+   iz, it                8-bit unsigned                  1/256 of a step per sigma
+   nz, nt                8-bit unsigned, saturating      1/8 sigma
+   chi2                  12-bit unsigned, saturating     1/4 sigma squared
+   weight w              8-bit unsigned                  1/255
+   S                     16-bit unsigned, saturating     1/255
+   p                     8-bit unsigned, saturating      1/256
+   sum of p              16-bit unsigned, saturating     1/256
+   sum of p z, p t       32-bit signed, saturating       1/256 step
+   ====================  ==============================  ===========================
 
 3 Arithmetic
 ============
@@ -175,7 +175,7 @@ After each annealing pass every enabled slot with sp > 0 moves to
 
 and likewise vt from spt. The quotient is truncated toward zero. A disabled
 slot, or one with sp = 0, keeps its vertex. Each lane has one serial
-restoring divider. It first compares |N| with sp x 2^15 to detect a
+restoring divider. It first compares the magnitude of the accumulator with sp x 2^15 to detect a
 saturated quotient and then forms 15 quotient bits, one a cycle, so one
 division takes 16 cycles and the four divisions of a lane (vz and vt of
 both slots) take 64 cycles.
@@ -258,25 +258,25 @@ The table below lists the register edges for the phase-0 word of one track.
 
 .. table:: Register edges of one track
 
-   =======  ===================================================  ==============
-   Edge     Register                                             Place
-   =======  ===================================================  ==============
-   0        Track buffer takes the read address                  band
-   1        Track buffer read data                               band
-   2        Hub track register                                   band centre
-   3        Segment node forward register                        band
-   4        Tile input register                                  tile
-   5 to 9   Difference, scale, square and sum, shift, weight     tile
-   10       Sum and minimum of the lanes, phase 0                tile
-   11       Sum and minimum of the lanes, phase 1                tile
-   12       Tile output register, both phases combined           tile
-   13       Segment node four-way sum and compare-select         band
-   14       Hub four-way sum with outlier, compare-select        band centre
-   15, 16   Reciprocal: leading one and shift, then table        band centre
-   17       Segment node return register                         band
-   18       Tile input register, normalizer arrives              tile
-   19 to 22 Probability, products, accumulate slot A, slot B     tile
-   =======  ===================================================  ==============
+   ========  ===================================================  ==============
+   Edge      Register                                             Place
+   ========  ===================================================  ==============
+   0         Track buffer takes the read address                  band
+   1         Track buffer read data                               band
+   2         Hub track register                                   band centre
+   3         Segment node forward register                        band
+   4         Tile input register                                  tile
+   5 to 9    Difference, scale, square and sum, shift, weight     tile
+   10        Sum and minimum of the lanes, phase 0                tile
+   11        Sum and minimum of the lanes, phase 1                tile
+   12        Tile output register, both phases combined           tile
+   13        Segment node four-way sum and compare-select         band
+   14        Hub four-way sum with outlier, compare-select        band centre
+   15, 16    Reciprocal: leading one and shift, then table        band centre
+   17        Segment node return register                         band
+   18        Tile input register, normalizer arrives              tile
+   19 to 22  Probability, products, accumulate slot A, slot B     tile
+   ========  ===================================================  ==============
 
 A stage added anywhere must be taken from elsewhere in this table. In the
 assignment pass the hub forms the winner's p at edge 17 and writes the

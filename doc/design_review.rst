@@ -1,0 +1,118 @@
+===================================
+Flandreau-TVA design review record
+===================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviews that had only the
+requirements and the plan, and a second reading of the plan added four
+cases. Each row below gives the failing case, its severity, the fix taken
+into the specification or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+2 Findings
+==========
+
+The findings and their fixes are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 16 28 8 25 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pass drains shorter than the pipeline
+     - Track 511 is read at edge 1,022 and its last accumulation is at edge 1,044, after a pass end planned at 1,041. The phase table added to 4,511 rather than 4,521.
+     - high
+     - Drains derived from the round-trip table (1,024 + 22 and 1,024 + 18 cycles, 4,532 in all). Every phase ends on an empty pipeline, never on a count.
+     - ``test=workload`` (every vertex and result against the model, event_cycles against 4,800)
+   * - R2
+     - Handshakes live at the first edge after a short reset
+     - ``rst_n`` low for one edge leaves a registered ready and valid high at the next edge, so a word is taken into a loader in reset.
+     - high
+     - ``rst_n`` low for at least four cycles. Handshake registers clear by edge E + 2 while ``rst_n`` is low. A handshake at an edge with ``rst_n`` low is no transfer.
+     - ``test=reset``
+   * - R3
+     - A registered ``res_ready`` repeats and skips words
+     - ``res_ready`` high for four cycles sends word 0 twice and loses word 3.
+     - high
+     - ``res_ready`` enables the output register directly. The track input has a two-entry skid buffer.
+     - ``test=backpressure``
+   * - R4
+     - Seed memory overwritten by a third event
+     - Event 1 runs, event 2 is loaded, and event 3's seeds overwrite event 2's before it starts.
+     - high
+     - The loader takes an event's first word only when a track buffer is free and the seed memory has been copied out.
+     - ``test=seedorder``
+   * - R5
+     - Vertex readout longer than a short assignment pass
+     - 128 seeds and 20 tracks give a 52-cycle pass against 256 readout beats.
+     - medium
+     - 32-bit readout field, two beats a record. A short pass is held open for the readout.
+     - ``test=sizes``
+   * - R6
+     - Tracks assigned to a disabled slot or with p = 0
+     - Threshold 0 with no seeds: slot 0 wins the tie and p = 0 reaches the threshold.
+     - medium
+     - The winner must be enabled and have p > 0 and p at or above the threshold.
+     - ``test=extremes``
+   * - R7
+     - Seed limit does not follow ``LANES``
+     - With 3 lanes, seeds 96 to 109 of a 110-seed event vanish without a flag.
+     - medium
+     - Seed limit and its flag are 32 x ``LANES``.
+     - ``test=sizes``
+   * - R8
+     - Die aspect against 2.5:1
+     - Upright memories give 2.27:1.
+     - high
+     - Superseded by S1. The memories stay upright and the die is about 2.3:1.
+     - top floorplan check
+   * - R9
+     - Cell ceilings against the size check
+     - 1.5 x 27,000 read as a tile ceiling.
+     - none
+     - No fault. The locked counts are twice the plan's estimates.
+     - first synthesis counts in the run records
+   * - R10
+     - Insertion delay without margin
+     - About 650 um from the pin to a tile clock pin gives 560 to 615 ps against 595 ps.
+     - medium
+     - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7.
+     - flat timing script (not built yet)
+   * - R11
+     - Port registers at the two die ends against their mean
+     - Registers at 545 and 645 ps meet the skew budget but lie 50 ps from their mean.
+     - medium
+     - Port registers on mirror-image leaves within 25 ps of their mean.
+     - top sign-off clocks check (not run yet)
+   * - S1
+     - Turned SRAMs cannot be made
+     - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.
+     - high
+     - Memories only in R0, MX, MY or R180, held by the floorplan check. The band is about 50 um and the die about 2.3:1.
+     - top floorplan check
+   * - S2
+     - Top IR drop without the tiles' power
+     - Sixteen tiles at 10 mW each are missing from the top's analysis, so both levels pass while the rails drop more than 3%.
+     - high
+     - Each tile is counted at its own power under the sustained workload, taken from the tile's sign-off run.
+     - IR sum script (not built yet)
+   * - S3
+     - Disabled slots add weight at a high temperature
+     - One seed, 127 disabled slots and exponent 8 add 12,573 to S, so p of a perfect track is 5.
+     - high
+     - A disabled slot's weight is zero in every pass.
+     - ``test=extremes``
+   * - S4
+     - ``trk_last`` on a dropped word
+     - A reserved word with ``trk_last`` leaves the event open and every later event one out of step.
+     - medium
+     - ``trk_last`` closes the event on every accepted word, also a reserved word and a word beyond a limit.
+     - ``test=reserved``
