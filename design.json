@@ -21,21 +21,64 @@
     "rtl/tva.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tva_tb",
-    "files": ["model/tva_model.sv", "tb/tva_tb.sv"],
+    "files": [
+      "model/tva_model.sv",
+      "tb/tva_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 25,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=reset",
+      "+test=config",
+      "+test=sizes",
+      "+test=extremes",
+      "+test=reserved",
+      "+test=seedorder",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tva_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "tva_tile"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32",
+    "tva_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["flow/top/tva.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Viterbi Algorithm: Advanced Architectures"]}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "flow/top/tva_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Viterbi Algorithm: Advanced Architectures"
+    ]
+  }
 }

@@ -214,15 +214,21 @@ when the pipeline that it filled is empty, never on a fixed count.
 
 .. table:: Phases of an event of 512 tracks and 128 seeds
 
-   ==========================================================  ============
-   Phase                                                       Cycles
-   ==========================================================  ============
-   Seed load: clear all slots, then one seed a cycle           128 + 8
-   Annealing pass 1 to 3: one track every 2 cycles, drain      3 x (1,024 + 22)
-   Vertex update after each annealing pass                     3 x 72
-   Assignment pass with vertex readout beside it, drain        1,024 + 18
-   Total, against the target of 4,800                          4,532
-   ==========================================================  ============
+   ==============================================================  ======================  =======
+   Phase                                                           Issue + drain           Cycles
+   ==============================================================  ======================  =======
+   Seed load: CLEAR, one SEED a cycle, drain                       130 + 17                147
+   Annealing pass 1 to 3: START, one track every 2 cycles, drain   3 x (1,025 + 1 + 25)    3,153
+   Vertex update after each annealing pass                         3 x (1 + 74)            225
+   Assignment pass with the vertex readout beside it, drain        1,025 + 20              1,045
+   Hand-over between events                                        3                       3
+   Total, against the target of 4,800                                                      4,573
+   ==============================================================  ======================  =======
+
+A phase ends when the last command was issued at least 16 cycles before,
+no valid bit of the hub and segment nodes is set, and no tile reports
+``ret_busy``. The 16-cycle window covers the registers between a tile's
+``ret_busy`` and the sequencer.
 
 The seed load of an event starts only when the previous event's assignment
 pass has ended. The assignment pass starts only when the streamer has sent
@@ -250,8 +256,7 @@ event is loaded into slot i.
 
 The round trip from the track-buffer read to the normalizer's arrival at the
 lanes is 18 cycles against the limit of 20. Each lane's weight delay line is
-exactly as deep as the interval from its weight to its normalizer (10
-cycles), and the hub delays the track's z and t and sends them with the
+exactly as deep as the interval from its weight to its normalizer, and the hub delays the track's z and t and sends them with the
 normalizer, so that lanes delay only their weights.
 
 The table below lists the register edges for the phase-0 word of one track.
@@ -266,21 +271,23 @@ The table below lists the register edges for the phase-0 word of one track.
    2         Hub track register                                   band centre
    3         Segment node forward register                        band
    4         Tile input register                                  tile
-   5 to 9    Difference, scale, square and sum, shift, weight     tile
-   10        Sum and minimum of the lanes, phase 0                tile
-   11        Sum and minimum of the lanes, phase 1                tile
-   12        Tile output register, both phases combined           tile
+   5 to 8    Difference, scale, square and sum, weight table      tile
+   9, 10     Sum and minimum of the lanes, phase 0 then phase 1   tile
+   11        Tile output register, both phases combined           tile
+   12        Segment node capture register                        band
    13        Segment node four-way sum and compare-select         band
    14        Hub four-way sum with outlier, compare-select        band centre
    15, 16    Reciprocal: leading one and shift, then table        band centre
    17        Segment node return register                         band
    18        Tile input register, normalizer arrives              tile
-   19 to 22  Probability, products, accumulate slot A, slot B     tile
+   19 to 21  Weight times mantissa, p, products p z and p t       tile
+   22, 23    Accumulate slot A, then slot B                       tile
    ========  ===================================================  ==============
 
-A stage added anywhere must be taken from elsewhere in this table. In the
-assignment pass the hub forms the winner's p at edge 17 and writes the
-result word at edge 18 to 19.
+A stage added anywhere must be taken from elsewhere in this table. The
+weight leaves the table at edge 8 and meets its normalizer at edge 18, so
+the weight delay line is 10 registers deep. In the assignment pass the hub
+forms the winner's p at edge 17 and writes the result word at edge 19.
 
 6 Tile contract
 ===============
@@ -290,14 +297,22 @@ the ports is fixed, because the top's registers are counted against it.
 
 * A track is sent as two words in consecutive cycles c and c + 1, phase 0
   then phase 1, with the same data.
-* Its ``ret_*`` word is valid in cycle c + 8, for one cycle.
+* Its ``ret_*`` word is valid in cycle c + 8, for one cycle. The other
+  ``ret_*`` outputs are undefined while ``ret_valid`` is low.
 * For an annealing track, its normalizer words must be at the tile's
-  ports in cycles c + 14 and c + 15, phase 0 then phase 1.
+  ports in cycles c + 14 and c + 15, phase 0 then phase 1. A slot
+  accumulates only when its lane holds an ANNEAL track for that cycle and
+  ``nrm_valid`` is high. ``nrm_phase`` selects the slot. The top sends no
+  normalizer for an ASSIGN track.
+* The accumulators of slot A and slot B are written at the ends of cycles
+  c + 18 and c + 19.
 * A readout request in cycle c gives ``ret_rd_valid`` and the data in
-  cycle c + 3.
+  cycle c + 3. ``ret_rd`` is 0 in every other cycle.
 * ``ret_busy`` is high from cycle c + 2 after an annealing track or an
-  update command in cycle c, and stays high until its last accumulator
-  write or its last division has been done.
+  update command in cycle c, until cycle c + 19 for a track and c + 66 for
+  an update (64 division cycles and the last write).
+* CLEAR, START and SEED act at the edge that ends cycle c + 1. CLEAR,
+  START and UPDATE are sent only while every tile's ``ret_busy`` is low.
 
 7 Memories
 ==========
@@ -338,7 +353,7 @@ four cycles. Let E be the first edge at which ``rst_n`` is sampled low.
 * From edge E on, no word is accepted on the track stream and no result is
   counted as taken. A handshake at an edge at which ``rst_n`` is sampled low
   is not a transfer on either stream.
-* ``trk_ready`` and ``res_valid`` are low after edge E + 2 at the latest,
+* ``trk_ready`` and ``res_valid`` are low after edge E + 2,
   while ``rst_n`` is still low, and stay low until every stage of both
   levels has left reset.
 * Reset clears both track buffers' state, the staged configuration to its
@@ -346,12 +361,12 @@ four cycles. Let E be the first edge at which ``rst_n`` is sampled low.
   result stream. Memory contents are not cleared and are never read before
   they are written.
 
-Let R be the first edge at which ``rst_n`` is sampled high again. The tiles
-leave reset 2 cycles after the top's first stage. ``trk_ready`` rises after
-edge R + 8 at the latest, and the first word offered then is taken in the
-cycle in which ``trk_ready`` is first high. The result stream restarts with
-event number 0. There is one clock domain, so there is no reset of one
-domain alone.
+Let R be the first edge at which ``rst_n`` is sampled high again. The
+band's stages and the tiles leave reset at edge R + 2, since the tiles'
+reset passes through one register in each segment node. ``trk_ready``
+rises at edge R + 6, within the limit of R + 8, and a word offered in that
+cycle is taken at edge R + 7. The result stream restarts with event number
+0. There is one clock domain, so there is no reset of one domain alone.
 
 9 Errors and limits
 ===================
