@@ -122,7 +122,7 @@ the later one.
 
 Events leave in the order in which they arrived. Each event gives one
 result word for every kept track in track order, then one vertex record for
-every slot in slot order (32 x ``LANES`` = 128 records), then one trailer
+every slot in slot order (32 x ``LANES`` = 96 records), then one trailer
 word with ``res_last`` high. ``res_last`` is low on every other word.
 
 .. table:: Result stream word types

@@ -7,7 +7,7 @@ Flandreau-TVA track-to-vertex associator
 
 Flandreau-TVA assigns the tracks of one event to primary vertices by
 deterministic annealing. It is an ASAP7 hard macro clocked at 1.0625 GHz
-(941 ps). An event holds up to 512 tracks and up to 128 vertex seeds. The
+(941 ps). An event holds up to 512 tracks and up to 96 vertex seeds. The
 block runs three annealing passes and one assignment pass over the tracks,
 at one track every two cycles, and returns one result word for every track,
 one record for every vertex slot and one trailer word. Four copies on the
@@ -18,9 +18,9 @@ target is 4,800 cycles for a 512-track event.
 The block has two levels. The top, ``tva``, holds the band with the
 memories, the loader, the sequencer, the broadcast and return network and
 the hub, and sixteen copies of the tile. The tile, ``tva_tile``, is a
-hardened partition with ``LANES`` lanes (4 as built). Each lane serves two
-vertex slots on alternate cycles, so the block has 16 x 2 x ``LANES`` = 128
-slots. ``LANES`` is a constant of the package ``tva_pkg`` and the default of
+hardened partition with ``LANES`` lanes (3 as built, section 15). Each
+lane serves two vertex slots on alternate cycles, so the block has
+16 x 2 x ``LANES`` = 96 slots. ``LANES`` is a constant of the package ``tva_pkg`` and the default of
 the tile's parameter, and the top never overrides it.
 
 The ports, word formats, registers and the order of events at the ports are
@@ -212,17 +212,17 @@ enabled.
 The sequencer runs a loaded event in the order given below. Each phase ends
 when the pipeline that it filled is empty, never on a fixed count.
 
-.. table:: Phases of an event of 512 tracks and 128 seeds
+.. table:: Phases of an event of 512 tracks and 96 seeds
 
    ==============================================================  ======================  =======
    Phase                                                           Issue + drain           Cycles
    ==============================================================  ======================  =======
-   Seed load: CLEAR, one SEED a cycle, drain                       130 + 17                147
+   Seed load: CLEAR, one SEED a cycle, drain                       98 + 17                 115
    Annealing pass 1 to 3: START, one track every 2 cycles, drain   3 x (1,025 + 1 + 25)    3,153
    Vertex update after each annealing pass                         3 x (1 + 74)            225
    Assignment pass with the vertex readout beside it, drain        1,025 + 20              1,045
    Hand-over between events                                        3                       3
-   Total, against the target of 4,800                                                      4,573
+   Total, against the target of 4,800                                                      4,541
    ==============================================================  ======================  =======
 
 A phase ends when the last command was issued at least 16 cycles before,
@@ -233,7 +233,7 @@ no valid bit of the hub and segment nodes is set, and no tile reports
 The seed load of an event starts only when the previous event's assignment
 pass has ended. The assignment pass starts only when the streamer has sent
 every result and vertex record of the previous event, and it is held open
-until the readout of all 128 slots (256 beats) has been written to the
+until the readout of all 96 slots (192 beats) has been written to the
 vertex memory. An event with few tracks therefore still takes at least 256
 cycles in its assignment pass.
 

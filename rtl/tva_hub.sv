@@ -170,15 +170,24 @@ module tva_hub
     logic        sum_valid;
     logic [15:0] sum_q;
     logic        sum_none;
-    logic [6:0]  sum_slot;
+    logic [3:0]  sum_tile;
+    logic [2:0]  sum_local;
     logic [7:0]  sum_weight;
 
     always_ff @(posedge clk) begin
         sum_q      <= sum_saturated;
         sum_none   <= winner_payload[13];
-        sum_slot   <= {winner_segment, winner_payload[12:8]};
+        sum_tile   <= {winner_segment, winner_payload[12:11]};
+        sum_local  <= winner_payload[10:8];
         sum_weight <= winner_payload[7:0];
     end
+
+    // Global slot of the winner
+    // The product is taken a stage after the compare-select to keep it off
+    // that path.
+    logic [6:0] winner_slot;
+
+    assign winner_slot = 7'(sum_tile) * 7'(SLOTS_PER_TILE) + {4'd0, sum_local};
 
     // Reciprocal
     logic [3:0]  recip_shift;
@@ -217,7 +226,7 @@ module tva_hub
 
     always_ff @(posedge clk) begin
         lead_none    <= sum_none;
-        lead_slot    <= sum_slot;
+        lead_slot    <= winner_slot;
         lead_weight  <= sum_weight;
         table_none   <= lead_none;
         table_slot   <= lead_slot;

@@ -5,7 +5,7 @@
 package tva_pkg;
 
     // Sizes
-    localparam int LANES          = 4;
+    localparam int LANES          = 3;
     localparam int TILES          = 16;
     localparam int SEGMENTS       = 4;
     localparam int SLOTS_PER_TILE = 2 * LANES;

@@ -95,6 +95,17 @@ module tva_sequencer
     logic [4:0] window;
     logic       empty;
 
+    // Slot address toward the tiles
+    // The segment nodes decode an address of {tile, local slot}. It is
+    // counted in two parts because a tile of three lanes holds six slots.
+    logic [3:0] slot_tile;
+    logic [2:0] slot_local;
+    logic       slot_restart;
+    logic       slot_advance;
+    logic       last_local;
+
+    assign last_local = slot_local == 3'(SLOTS_PER_TILE - 1);
+
     // Issue registers
     logic       issue_valid;
     logic [2:0] issue_op;
@@ -175,7 +186,7 @@ module tva_sequencer
                     end else if (item < {2'd0, event_seeds}) begin
                         issue_valid       <= 1'b1;
                         issue_op          <= OP_SEED;
-                        issue_slot        <= item[6:0];
+                        issue_slot        <= {slot_tile, slot_local};
                         issue_source      <= SOURCE_SEED;
                         seed_read_enable  <= 1'b1;
                         seed_read_address <= item[6:0];
@@ -249,7 +260,7 @@ module tva_sequencer
                 ASSIGN_ISSUE: begin
                     if (issue_beat) begin
                         issue_readout      <= 1'b1;
-                        issue_readout_slot <= beat[7:1];
+                        issue_readout_slot <= {slot_tile, slot_local};
                         issue_readout_beat <= beat[0];
                         beat               <= beat + 9'd1;
                     end
@@ -288,6 +299,25 @@ module tva_sequencer
                 end else begin
                     item <= item + 10'd1;
                 end
+            end
+        end
+    end
+
+    // Slot address counters
+    // The seed load and the readout never overlap, so they share one pair.
+    assign slot_restart = (state == IDLE) | (state == ASSIGN_WAIT);
+    assign slot_advance = ((state == SEED_ISSUE) & started & (item < {2'd0, event_seeds})) | (issue_beat & beat[0]);
+
+    always_ff @(posedge clk) begin
+        if (!rst_local || slot_restart) begin
+            slot_tile  <= 4'd0;
+            slot_local <= 3'd0;
+        end else if (slot_advance) begin
+            if (last_local) begin
+                slot_tile  <= slot_tile + 4'd1;
+                slot_local <= 3'd0;
+            end else begin
+                slot_local <= slot_local + 3'd1;
             end
         end
     end

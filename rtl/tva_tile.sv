@@ -466,7 +466,14 @@ module tva_tile #(
         assign lane_read[l] = fwd_rd_beat_q ? {lane_enabled[l][read_half], 12'd0, fwd_rd_slot_q, lane_sum_p[l][read_half]} : {lane_vertex_t[l][read_half], lane_vertex_z[l][read_half]};
     end
 
-    assign read_word = lane_read[fwd_rd_slot_q[2:1]];
+    // A local slot beyond the last lane reads as zero
+    always_comb begin
+        read_word = 32'd0;
+        for (int l = 0; l < LANES; l++) begin
+            if (fwd_rd_slot_q[2:1] == 2'(l))
+                read_word = lane_read[l];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
