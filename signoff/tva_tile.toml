@@ -6,7 +6,7 @@ include = "signoff/tva_tile.limits.toml"
 design  = "designs/tva_tile.json"
 
 [files]
-synth = "build/tile/results/asap7/tva_tile/base/1_synth.v"
+synth = "build/tile/results/asap7/tva_tile/base/1_2_yosys.v"
 odb   = "build/tile/results/asap7/tva_tile/base/6_final.odb"
 gds   = "build/tile/results/asap7/tva_tile/base/6_final.gds"
 
@@ -20,19 +20,17 @@ sdc  = ["flow/tile/tva_tile_shift.sdc"]
 
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+against   = "mean"
 
 [[timing.port]]
-name      = "*"
+name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
 
 [[inserted]]
 hold   = { scan_en = 0 }
