@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile
+# Build, check and integration targets
+# ============================================================================
+SHELL     := bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/tile/tile.mk
+include flow/top/top.mk
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci function mutants early early-tile early-top checks check-tile check-top
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci:
+	bash scripts/ci_steps.sh
+
+# ============================================================================
+# Function
+# ============================================================================
+function:
+	signoff run signoff/tva.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# ============================================================================
+# Constraints before routing
+# ============================================================================
+early: early-tile early-top
+
+early-tile: tile-place
+	signoff run signoff/tva_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/early-tile
+
+early-top: tile-views top-synth
+	signoff run signoff/tva.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early-top
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+checks: check-tile check-top
+
+check-tile: tile-place
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_PLACED)
+
+check-top: top-floorplan top-check
