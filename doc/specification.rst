@@ -498,6 +498,25 @@ for the tile's own first and last stage.
 15 Size
 =======
 
-The plan estimates 27,000 cells a tile and 15,000 for the top's own logic,
-447,000 in all. The first synthesis sets ``LANES`` and, where the count is
-off the estimate, this section will carry the measured size.
+The estimate was 27,000 cells a tile and 15,000 for the top's own logic,
+447,000 in all. The first synthesis of the tile at four lanes gave 32,097
+cells, which puts sixteen tiles and the top at about 525,000. At three lanes
+the tile synthesizes to 24,029 cells, and the block to about 396,000 with
+the top's own 11,064. Three lanes come nearer the estimate, so ``LANES`` is
+3, with 96 vertex slots at the same track rate. The table below gives the
+counts of the flow's synthesis, before scan, the clock tree and repair.
+
+.. table:: Synthesized cells
+
+   ==========================  ==========  ==========
+   Level                       4 lanes     3 lanes
+   ==========================  ==========  ==========
+   ``tva_tile``                32,097      24,029
+   Sixteen tiles               513,552     384,464
+   ``tva`` own logic           11,013      11,064
+   Block                       524,565     395,528
+   ==========================  ==========  ==========
+
+The top's figure is from a plain synthesis of the band with the tiles and
+memories as black boxes. After placement the tile holds 27,837 cells at
+three lanes.
