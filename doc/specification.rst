@@ -225,7 +225,8 @@ when the pipeline that it filled is empty, never on a fixed count.
    Total, against the target of 4,800                                                      4,541
    ==============================================================  ======================  =======
 
-A phase ends when the last command was issued at least 16 cycles before,
+The cycle counts of the table are part of the specification, and the
+workload run holds the block to their total. A phase ends when the last command was issued at least 16 cycles before,
 no valid bit of the hub and segment nodes is set, and no tile reports
 ``ret_busy``. The 16-cycle window covers the registers between a tile's
 ``ret_busy`` and the sequencer.

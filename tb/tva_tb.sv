@@ -510,10 +510,11 @@ module tva_tb;
     task automatic run_workload();
         int events;
         int longest;
+        int phase_cycles;
         events = 4;
         max_cycles = 30000;
         for (int e = 0; e < events; e++) begin
-            add_physics(512, 128, SEEDS_FIRST);
+            add_physics(512, SLOTS, SEEDS_FIRST);
             send_event();
         end
         wait_idle();
@@ -532,6 +533,16 @@ module tva_tb;
         // 5.3 us at 941 ps, the time that every fourth event of 750 kHz allows
         if (longest > 4987)
             fail($sformatf("%0d cycles between trailers, over the 4987 that the event rate allows", longest));
+
+        // Sum of the phases of a full event
+        phase_cycles = (SLOTS + 2) + 17                    // seed load
+                     + 3 * ((2 * MAX_TRACKS + 1) + 1 + 25) // annealing passes
+                     + 3 * (1 + 74)                        // vertex updates
+                     + (2 * MAX_TRACKS + 1) + 20           // assignment pass
+                     + 3;                                  // hand-over
+        if (longest > phase_cycles)
+            fail($sformatf("%0d cycles between trailers, over the %0d that the event phases add up to",
+                           longest, phase_cycles));
     endtask
 
     // ------------------------------------------------------------------------
@@ -756,6 +767,8 @@ module tva_tb;
     // Run: extremes
     // ------------------------------------------------------------------------
     task automatic run_extremes();
+        localparam int TILE_SLOTS = 2 * LANES;
+        localparam int NODE_SLOTS = 4 * TILE_SLOTS;
         int corner_z[5] = '{32767, -32768, 32767, -32768, 0};
         int corner_t[5] = '{32767, -32768, -32768, 32767, 0};
         int scale[4]    = '{0, 1, 128, 255};
@@ -799,15 +812,52 @@ module tva_tb;
             pending.push_back(track_word(-32768, 32767, 8, 8, 'h5000 + i));
         send_event();
 
-        // Equal seeds within a tile, across tiles and across segment nodes
+        // Saturated quotients in every slot. Tracks with no resolution weight
+        // every slot alike, wherever its seed lies.
+        for (int i = 0; i < SLOTS; i++)
+            pending.push_back(seed_word(random_range(-32768, 32767), random_range(-32768, 32767)));
+        for (int i = 0; i < 60; i++)
+            pending.push_back(track_word(-32768, -32768, 0, 0, 'h6000 + i));
+        send_event();
+
+        // Each lane's four divisions alternate in sign and saturation
+        for (int i = 0; i < SLOTS; i++)
+            pending.push_back(seed_word(-32768, 20000));
+        for (int i = 0; i < 60; i++)
+            pending.push_back(track_word(-32768, 20000 + random_range(-50, 50), 255, 255, 'h6100 + i));
+        send_event();
+
+        // Even and odd slots apart, so that slot A and slot B of a lane differ
+        for (int e = 0; e < 2; e++) begin
+            for (int i = 0; i < SLOTS; i++) begin
+                if (i % 2 == e)
+                    pending.push_back(seed_word(-32768, 20000));
+                else
+                    pending.push_back(seed_word(30000, -32768));
+            end
+            for (int i = 0; i < 80; i++) begin
+                if (i % 2 == 0)
+                    pending.push_back(track_word(-32768, 20000 + random_range(-50, 50), 255, 255, 'h6200 + i));
+                else
+                    pending.push_back(track_word(30000 + random_range(-50, 50), -32768, 255, 255, 'h6200 + i));
+            end
+            send_event();
+        end
+
+        // Equal seeds within a lane, across lanes, tiles and segment nodes
         pending.push_back(config_word(CFG_THRESHOLD, 0));
         for (int i = 0; i < SLOTS; i++) begin
             case (i)
-                5, 6:          pending.push_back(seed_word(1000, 100));
-                7, 8:          pending.push_back(seed_word(-2000, -50));
-                31, 32, 95:    pending.push_back(seed_word(5000, 0));
-                63, 64, 127:   pending.push_back(seed_word(-9000, 300));
-                default:       pending.push_back(seed_word(20000 + 100 * i, 1000 + 20 * i));
+                TILE_SLOTS, TILE_SLOTS + 1:
+                    pending.push_back(seed_word(1000, 100));
+                TILE_SLOTS + 2, TILE_SLOTS + 4:
+                    pending.push_back(seed_word(-2000, -50));
+                NODE_SLOTS - 1, NODE_SLOTS, SLOTS - 1:
+                    pending.push_back(seed_word(5000, 0));
+                TILE_SLOTS - 1, 2 * TILE_SLOTS - 1, 2 * NODE_SLOTS:
+                    pending.push_back(seed_word(-9000, 300));
+                default:
+                    pending.push_back(seed_word(20000 + 100 * i, 1000 + 20 * i));
             endcase
         end
         for (int i = 0; i < 40; i++) begin
