@@ -1,0 +1,112 @@
+==================================
+Flandreau-TVA verification plan
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tva_tb`` drives the track stream and takes the
+result stream of one instance of ``tva``. Its scoreboard is the reference
+model ``tva_model``, a SystemVerilog package written from the
+specification, which turns every accepted track-stream word into the
+expected result words of its event. Every received word is compared in
+order, with its type, its last flag and its data. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The tile is tested
+where it stands, in all sixteen copies.
+
+2 Runs
+======
+
+The runs are listed below with the review findings that each covers. The
+review findings are given in the design review record.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``test=workload``
+     - Back-to-back events of 512 tracks and 32 x ``LANES`` seeds with the
+       results always taken. Prints ``FIGURE event_cycles`` and fails when
+       the interval between trailers exceeds the phase table's total.
+     - R1, R4
+   * - ``test=backpressure +seed=2``, ``+seed=3``
+     - Random ``res_ready`` and input gaps on events of random size. Every
+       word once and in order.
+     - R3
+   * - ``test=reset``
+     - Resets of four cycles in mid-traffic on the track stream, on the
+       result stream and in an annealing pass, each followed by an access in
+       the first cycle after ready or valid rises. Reset counts of section 8
+       of the specification.
+     - R2
+   * - ``test=config``
+     - Configuration words between and inside events, two writes to one
+       register, a configuration word as an event's last word.
+     - none
+   * - ``test=sizes``
+     - Events of 0, 1, 20, 512 and 513 tracks and of 0, 32 x ``LANES`` and
+       more seeds, with the readout held open in short events.
+     - R5, R7
+   * - ``test=extremes``
+     - Full-scale z and t, inverse uncertainty 0 and 255, chi-square and
+       accumulator saturation, saturated and alternating-sign divisions in
+       every slot, zero sums, ties within a lane, a tile and across
+       segment nodes, threshold 0, outlier term 0, no seeds, few seeds at a
+       high temperature exponent.
+     - R6, S3
+   * - ``test=reserved``
+     - Reserved words, ``trk_last`` on a reserved word and on words beyond
+       the track and seed limits.
+     - R7, S4
+   * - ``test=seedorder``
+     - Back-to-back events with seeds first and slow results, so that a
+       waiting event's seeds would be overwritten by the next one.
+     - R4
+   * - ``test=random +seed=4``, ``+seed=5``
+     - Random mixes of all of the above with resets at random times.
+     - R2
+
+3 Mutants and coverage
+======================
+
+The mutant analysis of the sign-off command (``signoff run signoff/tva.toml
+--only mutants``) was run at commit 9f42b7e. It caught 27 of 30 mutants over
+all modules and 17 of 20 in control logic, against bars of 26 and 14. The
+survivors are listed below with the reason why no output changes.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - Product-stage clock gate of a lane held open
+     - The product register then loads every cycle, but its only reader,
+       the probability register, loads exactly one cycle after each product
+       load, when the product holds the same value as in the design.
+   * - Result memory chip enable held on, vertex memory chip enable held on
+     - Writes are unchanged. The extra reads change the memory output only
+       in cycles in which nothing samples it, and the ``scan_en`` term
+       matters only in ``shift`` mode.
+   * - Divider sign and saturation flags loaded on every cycle (three
+       mutants)
+     - Within one division the selected accumulator and the weight sum
+       cannot change, because UPDATE is sent only while every tile is idle.
+       The flags therefore read the same at every edge of a division.
+
+Coverage (``--only coverage``, same commit) reached 99.89% of lines and
+99.53% of branches. Two branches cannot be reached. The sequencer's
+default state arm is never taken, because its state register holds only
+the eleven defined codes. The tile's comparison of the unused fourth lane
+candidate is never true at three lanes, because that candidate carries the
+largest key.
+
+4 Not covered
+=============
+
+The 16-bit saturation of the reserved-word count and the wrap of the event
+number at 4,096 are not reached by any run, because the runs would exceed
+the time budget. The scan shift mode is not simulated by this testbench.
