@@ -1,0 +1,81 @@
+# Flandreau-TVA
+
+Flandreau-TVA is the pile-up track-to-vertex associator of a vertex trigger
+processor, built as an ASAP7 hard macro at 1.0625 GHz (941 ps). It takes the
+tracks of one event on a 64-bit valid/ready stream, settles their vertex
+weights by three passes of deterministic annealing over 96 vertex slots, and
+returns one result word for every track, one record for every slot and a
+trailer. The top, `tva`, holds eight SRAMs, the loader, sequencer, hub and
+streamer in a central band between two rows of eight hardened tiles,
+`tva_tile`, of three lanes each.
+
+![Placed top](runs/top-place.png)
+
+The block is **not signed off**. Both levels are placed at full size. Clock
+trees, routing, GDS and the whole sign-off runs are still open.
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured figure and the run and commit that gave it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | `signoff --only bench`, 9f42b7e |
+| Bench runs | all pass | 11 of 11 | `signoff --only bench`, 9f42b7e |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, 9f42b7e |
+| Line and branch coverage | 90% | 99.89%, 99.53% | `signoff --only coverage`, 9f42b7e |
+| Tile setup slack at SS, placed | at least -47 ps | -0.2 ps | tile-place-2, 99f331c |
+| Top setup slack at SS, placed | at least -47 ps | see run record | top-place-2 |
+| Tile synthesized cells | at most 81,000 | 24,029 | tile-place-2, 99f331c |
+| Block synthesized cells | about 447,000 | 395,528 | specification section 15 |
+| SLVT share (tile) | at most 25% | 6.7% | tile-place-2, 99f331c |
+| Tile utilization, aspect | 58%, 1:1.5 | 57.9%, 1:1.500 | tile-place-2, 99f331c |
+| Period, hold, IR, DRC, LVS | sign-off | not run | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, memory wrappers and behavioural memory models |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking testbench |
+| `doc/` | specification, interface, design review, verification plan |
+| `flow/` | OpenROAD-flow-scripts settings, constraints and Tcl hooks of the tile, the top and both |
+| `scripts/` | floorplan and scan checks, integration steps |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off of both
+levels), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog and KLayout.
+
+## Test command
+
+`make ci` runs the integration steps: the testbench and mutant analysis
+under `signoff`, the tile through placement, the early constraint checks of
+both levels and the floorplan and scan checks. `.ci/run` calls it.
+
+Other targets: `make tile-place`, `make tile-views`, `make top-place`,
+`make function`, `make early`, `make checks`.
+
+## Closed and open
+
+Closed:
+
+- specification, interface description, design review record and
+  verification plan
+- RTL of both levels at full size, with three lanes a tile
+- reference model and testbench, all runs passing, mutant and coverage bars
+  met
+- tile and top through placement at full size, on the designed floorplan
+
+Open, listed in `signoff/pending`:
+
+- clock trees, routing, GDS and the hand-off views of both levels
+- whole sign-off runs of both levels
+- stitching of the top's own scan chains and a shift simulation of every
+  chain
+- flat timing, insertion delay and IR sum over both levels
