@@ -135,7 +135,8 @@ word with ``res_last`` high. ``res_last`` is low on every other word.
    2             trailer
    ============  ==================
 
-``res_valid`` stays high and the word stays unchanged until it is taken.
+``res_valid`` stays high and the word stays unchanged until it is taken. Reset clears ``res_type`` and ``res_last`` to 0.
+``res_data`` is undefined until the first word after power-up.
 
 3.2 Track result
 ----------------

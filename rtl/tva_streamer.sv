@@ -209,12 +209,21 @@ module tva_streamer
             res_valid <= count != 3'd0;
     end
 
+    // Control fields are reset so that no control output is unknown before
+    // the first word. The data field needs no reset.
     always_ff @(posedge clk) begin
-        if (pop) begin
+        if (!rst_local) begin
+            res_type <= 2'd0;
+            res_last <= 1'b0;
+        end else if (pop) begin
             res_type <= queue[read_pointer][66:65];
             res_last <= queue[read_pointer][64];
-            res_data <= queue[read_pointer][63:0];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop)
+            res_data <= queue[read_pointer][63:0];
     end
 
 endmodule
