@@ -11,7 +11,7 @@ include flow/top/top.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function mutants early early-tile early-top checks check-tile check-top
+.PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift reset-x
 
 # ============================================================================
 # Continuous integration
@@ -45,3 +45,12 @@ check-tile: tile-place
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_PLACED)
 
 check-top: top-floorplan top-check
+
+# ============================================================================
+# Netlist simulations
+# ============================================================================
+scan-shift: tile-place
+	bash scripts/check_scan_shift.sh $(TILE_PLACED) build/owncheck/scan_shift
+
+reset-x: tile-place top-synth
+	bash scripts/check_reset_x.sh $(TOP_NETLIST) $(TILE_PLACED) build/owncheck/reset_x
