@@ -8,8 +8,9 @@ Run records
 Every run that decided something is listed below, with its record. Slacks
 are at SS with 5% derates and 28 ps of setup uncertainty, from the placed
 database with ideal clocks and estimated parasitics unless the record says
-otherwise. Overflow and DRC count need global and detailed routing, which
-no run has reached yet.
+otherwise. The top's overflow is from a global route of the placed band,
+and its cell area counts the band's own cells only. DRC count needs
+detailed routing, which no run has reached yet.
 
 .. table:: Runs
 
@@ -18,4 +19,6 @@ no run has reached yet.
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
    tile-place-1          tile, L=4  place     -0.5          -2.4       +9.5      n/a    4,419           tile-place-1.rst
    tile-place-2          tile, L=3  place     -0.2          -0.7       +9.2      n/a    3,390           tile-place-2.rst
+   top-place-1           top, L=4   place     -36.6         -1,939.5   +14.1     0      2,405           top-place-1.rst
+   top-place-2           top, L=3   place     +6.1          0.0        +12.9     0      2,393           top-place-2.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================

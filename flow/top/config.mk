@@ -113,6 +113,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# The segment nodes are moved to their tile columns after global placement,
+# and setup is repaired once the placement is legal.
+export POST_GLOBAL_PLACE_TCL  = flow/top/segment_place.tcl
+export POST_DETAIL_PLACE_TCL  = flow/top/place_repair.tcl
+
 # The memory clusters leave stretches of the band 80 um wide without rows,
 # and the port buffers of the tile chains above them must move that far
 # sideways to a row.

@@ -148,21 +148,27 @@ set seed [find_one fakeram7_128x64 {seed}]
 set width [to_um [[$seed getMaster] getWidth]]
 place_memory $seed [snap_mem [expr {$hub_x - $hub_clear - $width}]] [memory_y $seed] MY
 
-# Vertex memory, just east of the hub
-set vertex [find_one fakeram7_128x64 {vertex}]
-place_memory $vertex [snap_mem [expr {$hub_x + $hub_clear}]] [memory_y $vertex] R0
+# Result memories, vertex memory and streamer at the east end, in that
+# order from the hub. The streamer reads both kinds and holds the result
+# output register, which res_ready enables with 398 ps inside the block, so
+# it gets the last stretch of the band before the result pins. Placed next
+# to the hub, the memories drew that register 80 to 200 um from the pins.
+set streamer_width 20.0
+set core_x1 [expr {$die_width - $core_margin}]
 
-# Result memories, between segment nodes 2 and 3
+set vertex [find_one fakeram7_128x64 {vertex}]
+set width  [to_um [[$vertex getMaster] getWidth]]
+set x      [snap_mem [expr {$core_x1 - $streamer_width - $width}]]
+place_memory $vertex $x [memory_y $vertex] R0
+
 set results [find_macros_of fakeram7_256x32 {g_result_memory\[\d+\]}]
 if {[llength $results] != 2} {
     error "Found [llength $results] result memories, not 2"
 }
 set width [to_um [[[lindex $results 0] getMaster] getWidth]]
-set span  [expr {2 * $width + $pin_gap}]
-set x     [snap_mem [expr {([lindex $node_x 2] + [lindex $node_x 3] - $span) / 2.0}]]
-foreach inst $results {
+foreach inst [lreverse $results] {
+    set x [snap_mem [expr {$x - $pin_gap - $width}]]
     place_memory $inst $x [memory_y $inst] R0
-    set x [expr {$x + $width + $pin_gap}]
 }
 
 foreach inst [concat $tiles $track_buffers $seed $vertex $results] {

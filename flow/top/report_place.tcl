@@ -74,6 +74,20 @@ foreach node {0 1 2 3} {
 }
 
 # -----------------------------------------------------------------------------
+# Result output stage
+# -----------------------------------------------------------------------------
+set sum   0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match {u_streamer.res_[dtl]*} [string map {\\ {}} [$inst getName]]]} continue
+    set sum [expr {$sum + [ord::dbu_to_microns [lindex [$inst getLocation] 0]]}]
+    incr count
+}
+puts [format "Result output register: %d flops, mean x %.1f um, %.1f um from the east edge" \
+    $count [expr {$sum / $count}] [expr {$width - $sum / $count}]]
+report_checks -path_delay max -from [get_ports res_ready] -digits 1
+
+# -----------------------------------------------------------------------------
 # Worst paths
 # -----------------------------------------------------------------------------
 # Failing endpoints grouped by the modules at both ends

@@ -43,7 +43,8 @@ TOP_SYNTH_INPUTS     = $(TOP_RTL) flow/top/top.mk flow/top/config.mk flow/top/tv
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.sha $(TOP_TILE_VIEWS) flow/top/floorplan.tcl \
                        flow/top/geometry.tcl flow/top/blockages.tcl flow/top/pdn.tcl \
                        flow/common/scan_replace.tcl
-TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/report_place.tcl flow/common/liberty.tcl
+TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/segment_place.tcl flow/top/place_repair.tcl \
+                       flow/top/report_place.tcl flow/common/liberty.tcl
 
 # $(call top_stage,stage,inputs,later stages,output,commands)
 # The commands run when the hash of the inputs differs from the stamp or the
