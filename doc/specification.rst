@@ -420,21 +420,36 @@ the ends. It routes on M1 to M6.
 --------
 
 The top holds the tiles in two rows of eight facing a central band. The
-north row is mirrored (MX), so that its pins face down. Tile columns are
-separated by channels of 10 um at most. Tracks enter on the west edge,
-results leave on the east edge, and the clock pin is at the south-west
-corner.
+north row is mirrored (MX), so that its pins face down. Tracks enter on the
+west edge, results leave on the east edge, and the clock pin is at the
+south-west corner.
 
 The SRAMs stand upright (R0 or MY) in one row along the band, because a
 macro turned by 90 degrees would have its fins and gates at right angles
 to those of the standard cells, which the process cannot make. The band is
 therefore about 50 um high, and the die is about 2.3:1 rather than 2.5:1.
 The floorplan script allows only R0, MX, MY and R180 for a memory. The
-track buffers and the seed memory face the hub from the west, and the
-result and vertex memories face it from the east, with their pins toward
-the logic that uses them. The four segment nodes lie in the band at 1/8,
-3/8, 5/8 and 7/8 of the width, each between the four tiles that it serves.
-The top routes on M1 to M7 and reaches its scan ports over the tiles on M7.
+track buffers and the seed memory stand west of the hub, mirrored so that
+their pins face it. The result memories and the vertex memory stand at the
+east end of the band in data-flow order (hub, result memories, vertex
+memory, streamer, result pins), with their pins facing the hub, so that the
+streamer's output register lies by the east edge. The four segment nodes
+are moved as groups onto the channels at 1/8, 3/8, 5/8 and 7/8 of the
+width after global placement, and the hub onto the centre. The top routes
+on M1 to M7 and reaches each tile's scan ports over that tile on M7.
+
+The sizes below follow from the tile's outline.
+
+.. table:: Top floorplan
+
+   ============================  ===============================
+   Item                          Value
+   ============================  ===============================
+   Tile                          59.4 x 89.1 um
+   Tile pitch, channel           69.12 um, 9.72 um
+   Band                          50.22 um
+   Die                           554.688 x 239.760 um (2.31:1)
+   ============================  ===============================
 
 12 Clock
 ========
