@@ -533,6 +533,7 @@ counts of the flow's synthesis, before scan, the clock tree and repair.
    Block                       524,565     395,528
    ==========================  ==========  ==========
 
-The top's figure is from a plain synthesis of the band with the tiles and
-memories as black boxes. After placement the tile holds 27,837 cells at
-three lanes.
+The top's figures are from a plain synthesis of the band with the tiles and
+memories as black boxes. The flow's own synthesis of the top at three lanes
+gives 13,655 cells, so the block synthesizes to 398,119 cells. After
+placement the tile holds 27,837 cells and the top 15,613 of its own.

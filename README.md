@@ -26,9 +26,10 @@ measured figure and the run and commit that gave it.
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, 9f42b7e |
 | Line and branch coverage | 90% | 99.89%, 99.53% | `signoff --only coverage`, 9f42b7e |
 | Tile setup slack at SS, placed | at least -47 ps | -0.2 ps | tile-place-2, 99f331c |
-| Top setup slack at SS, placed | at least -47 ps | see run record | top-place-2 |
+| Top setup slack at SS, placed | at least -47 ps | +6.1 ps | top-place-2, e793a26 |
 | Tile synthesized cells | at most 81,000 | 24,029 | tile-place-2, 99f331c |
-| Block synthesized cells | about 447,000 | 395,528 | specification section 15 |
+| Block synthesized cells | about 447,000 | 398,119 | tile-place-2, top-place-2 |
+| Top die | about 2.3:1, channels of 10 um at most | 554.7 x 239.8 um (2.31:1), 9.72 um | top-place-2, e793a26 |
 | SLVT share (tile) | at most 25% | 6.7% | tile-place-2, 99f331c |
 | Tile utilization, aspect | 58%, 1:1.5 | 57.9%, 1:1.500 | tile-place-2, 99f331c |
 | Period, hold, IR, DRC, LVS | sign-off | not run | |
