@@ -104,7 +104,44 @@ the eleven defined codes. The tile's comparison of the unused fourth lane
 candidate is never true at three lanes, because that candidate carries the
 largest key.
 
-4 Not covered
+4 Flat timing and IR sum
+========================
+
+The top is signed off with the tile's Liberty view, so paths inside the
+sixteen tiles and the clock arrival at their registers are not seen at the
+top. A flat OpenSTA run of ``scripts/check_flat_timing.sh`` covers them. It
+reads both levels' final netlists and the top's parasitics, and reads the
+tile's parasitics once for each copy under its instance path. The top's SDC
+is read for the mode with ``scan_en`` held by case analysis, and clocks are
+propagated. One corner is loaded in each session, and the check runs once
+for each mode and corner. Its limits are given below.
+
+.. table:: Flat timing limits
+
+   ====================================================  ==================
+   Item                                                  Limit
+   ====================================================  ==================
+   Setup and hold slack, func and shift at SS and FF     not negative
+   Clock insertion delay, all registers of both levels   at most 595 ps
+   Clock skew, all registers of both levels              at most 100 ps
+   Port registers' arrival from their mean               within 25 ps
+   ====================================================  ==================
+
+A run without parasitics has ideal clocks and wires, and its clock items
+are reported as not measurable and fail. On the placed databases (no clock
+tree yet) the run gave setup slack of +27.1 ps at SS and hold slack of
+-20.1 ps at FF, from the loader's write data into the seed memory before any
+hold repair.
+
+The static IR drop is budgeted as 2% of the supply at the top and 1% in the
+tile. ``scripts/check_ir_sum.py`` adds, for each rail, the tile's worst drop
+to the top's drop at each tile copy, and holds the sum to 3% of the supply.
+It reads each level's whole sign-off run, and a missing report or figure
+fails the check. Where the top's voltage file is missing, the top's worst
+drop is used instead, which gives an upper bound. No whole run with IR
+exists yet, so the check was tried only on made-up reports.
+
+5 Not covered
 =============
 
 The 16-bit saturation of the reserved-word count and the wrap of the event

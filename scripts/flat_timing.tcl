@@ -1,0 +1,329 @@
+# =============================================================================
+# flat_timing.tcl
+# Flat timing of the top and its sixteen tiles
+# =============================================================================
+# Run through scripts/check_flat_timing.sh, which sets the FLAT_* variables.
+
+set failures 0
+
+proc verdict {name ok text} {
+    global failures
+    if {$ok} {
+        puts [format "PASS  %-24s %s" $name $text]
+    } else {
+        puts [format "FAIL  %-24s %s" $name $text]
+        incr failures
+    }
+}
+
+proc give_up {name text} {
+    verdict $name 0 "cannot run: $text"
+    puts "FLAT FAIL: the flat run could not finish"
+    exit 1
+}
+
+set corner        $::env(FLAT_CORNER)
+set mode          $::env(FLAT_MODE)
+set top_netlist   $::env(FLAT_TOP_NETLIST)
+set tile_netlist  $::env(FLAT_TILE_NETLIST)
+set top_spef      $::env(FLAT_TOP_SPEF)
+set tile_spef     $::env(FLAT_TILE_SPEF)
+set work          $::env(FLAT_WORK)
+set root          $::env(FLAT_ROOT)
+set insertion_limit   $::env(FLAT_INSERTION_PS)
+set skew_limit        $::env(FLAT_SKEW_PS)
+set port_spread_limit $::env(FLAT_PORT_SPREAD_PS)
+set tag "$mode/$corner"
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+foreach file [list $top_netlist $tile_netlist $root/flow/top/tva_$mode.sdc] {
+    if {![file readable $file]} { give_up inputs "no file $file" }
+}
+foreach file [list $top_spef $tile_spef] {
+    if {$file ne "" && ![file readable $file]} { give_up parasitics "no SPEF $file" }
+}
+if {($top_spef eq "") != ($tile_spef eq "")} {
+    give_up parasitics "give the SPEF of both levels or of neither"
+}
+set extracted [expr {$top_spef ne ""}]
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+# The releases are those of flow/common/liberty.tcl.
+set library_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+file mkdir $work/liberty
+foreach flavor {LVT RVT SLVT} {
+    dict for {group release} $releases {
+        set found [glob -nocomplain $library_folder/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${release}.lib*]
+        if {[llength $found] != 1} { give_up libraries "no $group library of $flavor at $corner" }
+        set library [lindex $found 0]
+
+        # OpenSTA passes no rising edge through an ICG whose SE or ENA is
+        # held at 1, so shift mode would leave every gated register untimed.
+        # A copy without the falling arc's condition is read instead, as
+        # sign-off does.
+        if {$group eq "SEQ"} {
+            set stream [open $library]
+            set text [read $stream]
+            close $stream
+            regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+            set library $work/liberty/[file tail $library]
+            set stream [open $library w]
+            puts -nonewline $stream $text
+            close $stream
+        }
+        read_liberty $library
+    }
+}
+
+set memories {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+foreach name $memories {
+    if {![file readable $library_folder/$name.lib]} { give_up libraries "no Liberty of $name" }
+    read_liberty $library_folder/$name.lib
+}
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+read_verilog $tile_netlist
+read_verilog $top_netlist
+if {![link_design tva]} { give_up link "tva did not link" }
+
+# Physical cells (taps, fill) have no Liberty and no connections, so they are
+# left out. Anything else without a Liberty cell is unlinked.
+set unlinked {}
+set leaves 0
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+    set instance [$iterator next]
+    incr leaves
+    if {[$instance liberty_cell] eq "NULL" && [llength [get_pins -quiet -of_objects $instance]]} {
+        lappend unlinked "[get_full_name $instance] ([[$instance cell] name])"
+    }
+}
+$iterator finish
+
+set tiles [get_cells -quiet {g_segment[*].g_tile[*].u_tile}]
+set hierarchical [lmap cell $tiles { if {[get_property $cell is_hierarchical]} { get_full_name $cell } else continue }]
+if {[llength $unlinked]} {
+    give_up link "[llength $unlinked] instances without a cell, such as [lrange $unlinked 0 2]"
+}
+if {[llength $hierarchical] != 16} {
+    give_up link "[llength $hierarchical] of 16 tile copies are linked to the tile netlist"
+}
+verdict link 1 "$leaves leaf instances, 16 tile copies"
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# A flat layout's SPEF may name '|' as its divider, since its names hold '/'.
+proc read_parasitics {file args} {
+    set divider /
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+        if {[string match {\*D_NET*} $line]} break
+    }
+    close $stream
+    sta::set_path_divider $divider
+    set status [catch { read_spef {*}$args $file } message]
+    sta::set_path_divider /
+    if {$status} { give_up parasitics "$file: $message" }
+}
+
+proc read_all_parasitics {} {
+    global extracted top_spef tile_spef hierarchical
+    if {!$extracted} return
+    read_parasitics $top_spef
+    foreach instance $hierarchical {
+        read_parasitics $tile_spef -path $instance
+    }
+}
+
+read_all_parasitics
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# The SDC holds scan_en by case analysis only when SIGNOFF_MODE is set. With
+# a tree, at_mean_arrival needs clock_tree_built to pick its reference pin.
+set ::env(SIGNOFF_MODE)   $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::SIGNOFF_MODE        $mode
+set ::SIGNOFF_CORNER      $corner
+if {$extracted} { set ::clock_tree_built 1 }
+
+set here [pwd]
+cd $root
+if {[catch { uplevel #0 [list source flow/top/tva_$mode.sdc] } message]} {
+    cd $here
+    give_up constraints "flow/top/tva_$mode.sdc: $message"
+}
+cd $here
+
+if {$extracted} { set_propagated_clock [all_clocks] }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# A load set after a delay query is not seen until the SPEF is read again.
+read_all_parasitics
+
+if {$extracted} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} { set missing 0 }
+    verdict parasitics [expr {$missing == 0}] "$missing unannotated drivers"
+} else {
+    puts "NOTE  no parasitics and no clock tree: wires and clocks are ideal"
+}
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+set setup_slack [worst_slack -max]
+set setup_tns   [total_negative_slack -max]
+set hold_slack  [worst_slack -min]
+set hold_tns    [total_negative_slack -min]
+
+verdict setup/$tag [expr {$setup_slack >= 0}] [format "worst %.1f ps, TNS %.1f ps" $setup_slack $setup_tns]
+verdict hold/$tag  [expr {$hold_slack >= 0}]  [format "worst %.1f ps, TNS %.1f ps" $hold_slack $hold_tns]
+
+set paths_report $work/paths_${mode}_${corner}.rpt
+sta::redirect_file_begin $paths_report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1
+sta::redirect_file_end
+puts "NOTE  worst paths in $paths_report"
+
+# -----------------------------------------------------------------------------
+# Clock arrival at every register
+# -----------------------------------------------------------------------------
+# The arrival of the edge that clocks the register, early and late, from the
+# clock's source. It includes the clk port's driving cell, as in sign-off.
+proc active_edge {vertex} {
+    set active rise
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+            set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+            break
+        }
+    }
+    $edges finish
+    return $active
+}
+
+proc clock_arrival {vertex edge side} {
+    set found {}
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+set clocks {}
+set memory_arrivals {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+    set instance [$pin instance]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [active_edge $vertex]
+    set early [clock_arrival $vertex $edge min]
+    set late  [clock_arrival $vertex $edge max]
+    if {$early eq "" || $late eq ""} continue
+    if {[[$instance liberty_cell] name] in $memories} {
+        lappend memory_arrivals $early $late
+        continue
+    }
+    dict set clocks [get_full_name $instance] [list $early $late [expr {($early + $late) / 2.0}]]
+}
+
+set registers [dict size $clocks]
+set tile_registers 0
+dict for {name times} $clocks {
+    if {[string match {g_segment\[*\].g_tile\[*\].u_tile/*} $name]} { incr tile_registers }
+}
+puts "NOTE  [expr {$registers - $tile_registers}] top and $tile_registers tile registers with a clock arrival"
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+set port_registers {}
+set inputs  [lmap port [get_ports {trk_* res_* rst_n}] { sta::get_port_pin $port }]
+set outputs [lmap port [get_ports -quiet {trk_* res_*}] { if {[get_property $port direction] eq "output"} { sta::get_port_pin $port } else continue }]
+foreach instance [concat [sta::find_fanout_insts $inputs 1 1 0 0 0 0] [sta::find_fanin_insts $outputs 1 1 0 0 0 0]] {
+    set name [get_full_name $instance]
+    if {[dict exists $clocks $name]} { dict set port_registers $name [dict get $clocks $name] }
+}
+
+# -----------------------------------------------------------------------------
+# Clock items
+# -----------------------------------------------------------------------------
+if {!$extracted} {
+    set reason "not measurable: ideal clocks, no clock tree and no parasitics"
+    verdict insertion/$tag   0 $reason
+    verdict skew/$tag        0 $reason
+    verdict port_spread/$tag 0 "$reason ([dict size $port_registers] port registers)"
+} elseif {$registers == 0} {
+    verdict insertion/$tag   0 "not measurable: no register has a clock arrival"
+    verdict skew/$tag        0 "not measurable: no register has a clock arrival"
+    verdict port_spread/$tag 0 "not measurable: no register has a clock arrival"
+} else {
+    set earliest [lsort -real [dict values [dict map {name times} $clocks { lindex $times 0 }]]]
+    set latest   [lsort -real [dict values [dict map {name times} $clocks { lindex $times 1 }]]]
+    set middles  [lsort -real [dict values [dict map {name times} $clocks { lindex $times 2 }]]]
+    set insertion_min [lindex $earliest 0]
+    set insertion_max [lindex $latest end]
+    verdict insertion/$tag [expr {$insertion_max <= $insertion_limit}] \
+        [format "%.1f to %.1f ps over %d registers (at most %g)" $insertion_min $insertion_max $registers $insertion_limit]
+
+    # Skew from each register's midpoint, so that the derates' spread between
+    # early and late at one pin is not counted as skew.
+    set skew [expr {[lindex $middles end] - [lindex $middles 0]}]
+    verdict skew/$tag [expr {$skew <= $skew_limit}] [format "%.1f ps (at most %g)" $skew $skew_limit]
+
+    if {[dict size $port_registers] == 0} {
+        verdict port_spread/$tag 0 "not measurable: no register on the trk_*, res_* or rst_n paths"
+    } else {
+        set values [dict values [dict map {name times} $port_registers { lindex $times 2 }]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        set spread 0.0
+        set worst ""
+        dict for {name times} $port_registers {
+            set off [expr {abs([lindex $times 2] - $mean)}]
+            if {$off >= $spread} { set spread $off; set worst $name }
+        }
+        verdict port_spread/$tag [expr {$spread <= $port_spread_limit}] \
+            [format "%.1f ps from the mean of %.1f ps over %d registers, at %s (at most %g)" \
+                 $spread $mean [dict size $port_registers] $worst $port_spread_limit]
+    }
+
+    if {[llength $memory_arrivals]} {
+        set sorted [lsort -real $memory_arrivals]
+        puts [format "NOTE  SRAM clock pins: %.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {$failures} {
+    puts "FLAT FAIL: $failures items failed ($tag)"
+    exit 1
+}
+puts "FLAT PASS: $tag"
+exit 0
