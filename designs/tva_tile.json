@@ -45,7 +45,17 @@
     ],
     "instance": "dut.g_segment[0].g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=reset",
+      "+test=config",
+      "+test=sizes",
+      "+test=extremes",
+      "+test=reserved",
+      "+test=seedorder",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

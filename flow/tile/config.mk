@@ -75,6 +75,31 @@ export POST_GLOBAL_PLACE_TCL  = flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/tile/place_repair.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tile has 200 ps of insertion delay. An LVT tree of BUFx12 came to
+# 251 ps at SS, and SLVT buffers and clock gates (cts.tcl) to 202 ps, of
+# which 20 ps are the SDC's driving cell at the clock pin.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = flow/tile/cts.tcl
+
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# once the tree exists and timing is repaired after that (cts_repair.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/tile/cts_repair.tcl
+export TILE_SDC               = flow/tile/tva_tile_func.sdc
+
+# Hold inside the tile reads 4 to 6 ps worse in the top's flat timing than
+# in the tile alone, so hold is repaired to 10 ps.
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = flow/tile/grt_check.tcl
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 # Each stage's own report_metrics is skipped. The placement report of the

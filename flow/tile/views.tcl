@@ -1,6 +1,6 @@
 # =============================================================================
 # views.tcl
-# Abstract LEF and Liberty of the placed tile
+# Abstract LEF and Liberty of the routed tile
 # =============================================================================
 
 # One session per corner (VIEW_CORNER is SS, TT or FF): with several corners
@@ -10,7 +10,9 @@ set corner $::env(VIEW_CORNER)
 set views  $::env(TILE_VIEWS)
 read_corner_libraries $corner $::env(ASAP7_USE_VT)
 
-read_db $::env(TILE_PLACED)
+read_db $::env(TILE_FINAL)
+set spef [file rootname $::env(TILE_FINAL)].spef
+read_spef $spef
 
 # write_timing_model counts an input's driving cell into every arc of the
 # model, so the views are written from a copy of the SDC without it.
@@ -23,10 +25,13 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc $views/tva_tile_views.sdc
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# The clock is propagated, so each arc of the model carries the tile's own
+# insertion delay. The SPEF is read again for the SDC's output loads.
+set ::clock_tree_built 1
+read_sdc $views/tva_tile_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 set corner_name [string tolower $corner]
 write_timing_model -library_name tva_tile_$corner_name $views/tva_tile_$corner_name.lib
