@@ -21,4 +21,5 @@ detailed routing, which no run has reached yet.
    tile-place-2          tile, L=3  place     -0.2          -0.7       +9.2      n/a    3,390           tile-place-2.rst
    top-place-1           top, L=4   place     -36.6         -1,939.5   +14.1     0      2,405           top-place-1.rst
    top-place-2           top, L=3   place     +6.1          0.0        +12.9     0      2,393           top-place-2.rst
+   tile-route-1          tile, L=3  final     +1.0          0.0        +5.7 FF   0      3,526           tile-route-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
