@@ -23,7 +23,7 @@ ci:
 # Function
 # ============================================================================
 function:
-	signoff run signoff/tva.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/tva.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # ============================================================================
 # Constraints before routing

@@ -11,8 +11,10 @@ streamer in a central band between two rows of eight hardened tiles,
 
 ![Placed top](runs/top-place.png)
 
-The block is **not signed off**. Both levels are placed at full size. Clock
-trees, routing, GDS and the whole sign-off runs are still open.
+The block is **not signed off**. Both levels are placed at full size, and
+the tile is routed to GDS; its whole sign-off run passes every layout,
+timing and netlist check. The top's clock tree, routing, GDS and whole
+sign-off run are still open.
 
 ## Targets and results
 
@@ -32,7 +34,11 @@ measured figure and the run and commit that gave it.
 | Top die | about 2.3:1, channels of 10 um at most | 554.7 x 239.8 um (2.31:1), 9.72 um | top-place-2, e793a26 |
 | SLVT share (tile) | at most 25% | 6.7% | tile-place-2, 99f331c |
 | Tile utilization, aspect | 58%, 1:1.5 | 57.9%, 1:1.500 | tile-place-2, 99f331c |
-| Period, hold, IR, DRC, LVS | sign-off | not run | |
+| Tile setup and hold, routed, SS and FF | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-route-1, aec2182 |
+| Tile clock latency from its pin | at most 200 ps | 128 to 165 ps at SS | tile-route-1, aec2182 |
+| Tile DRC, LVS, routing markers | none | none | tile-route-1, aec2182 |
+| Tile static IR drop | at most 1% | 0.44% (7.38 mW) | tile-route-1, aec2182 |
+| Top period, hold, IR, DRC, LVS | sign-off | not run | |
 
 ## Layout of the repository
 
@@ -55,8 +61,8 @@ levels), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 
 ## Test command
 
-`make ci` runs the integration steps: the testbench and mutant analysis
-under `signoff`, the tile through placement, the early constraint checks of
+`make ci` runs the integration steps: the testbench, coverage and mutant
+analysis under `signoff`, the tile through placement, the early constraint checks of
 both levels and the floorplan and scan checks. `.ci/run` calls it.
 
 Other targets: `make tile-place`, `make tile-views`, `make top-place`,
@@ -73,10 +79,13 @@ Closed:
   met
 - tile and top through placement at full size, on the designed floorplan
 
+- tile clock tree, routing, GDS and a whole sign-off run with only the
+  record open
+
 Open, listed in `signoff/pending`:
 
-- clock trees, routing, GDS and the hand-off views of both levels
-- whole sign-off runs of both levels
+- the top's clock tree, routing, GDS and the hand-off views
+- the top's whole sign-off run, and the tile's recorded figures
 - stitching of the top's own scan chains and a shift simulation of every
   chain
 - flat timing, insertion delay and IR sum over both levels
