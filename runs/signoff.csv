@@ -1,0 +1,14 @@
+name,figure,value
+tva_tile,bench_event_cycles,4541
+tva_tile,cell_area_um2,3525.81
+tva_tile,core_area_um2,4976.45
+tva_tile,die_area_um2,5292.54
+tva_tile,excepted_endpoints,0
+tva_tile,exceptions,2
+tva_tile,hold_slack_ns,0.005681
+tva_tile,period_ns,0.941
+tva_tile,power_mw,7.37576
+tva_tile,setup_slack_ns,0.001035
+tva_tile,synth_cells,24029
+tva_tile,timed_endpoints,8194
+tva_tile,wire_length_um,84221.5
