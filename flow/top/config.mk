@@ -115,8 +115,13 @@ export TNS_END_PERCENT        = 100
 
 # The segment nodes are moved to their tile columns after global placement,
 # and setup is repaired once the placement is legal.
-export POST_GLOBAL_PLACE_TCL  = flow/top/segment_place.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/top/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/top/place_repair.tcl
+
+# Bits 16 to 143 of scan_in and scan_out belong to the tiles and are joined
+# to them in the RTL. The top's own chains start and end over their columns.
+export SCAN_CHAINS            = 16
+export SCAN_STITCH_ORDER      = ports
 
 # The memory clusters leave stretches of the band 80 um wide without rows,
 # and the port buffers of the tile chains above them must move that far
@@ -126,12 +131,52 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {60 30}
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+# SLVT BUFx12 with clock wires estimated on M5, as in the tile. The memories
+# and tiles leave the tree before it is built and join the register tree
+# after it (cts.tcl, post_cts.tcl).
+#
+# The tree builder's obstruction avoidance moved branch buffers off the
+# memories to the die edge above the north tiles, 95 um from any row, so it
+# is turned off and the legalizer moves them instead. Its allowance for the
+# clock gates' subtrees is kept: without it, gated registers came up to
+# 190 ps after the rest.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_SL -no_obstruction_aware \
+                                -distance_between_buffers 80
+export PRE_CTS_TCL            = flow/top/cts.tcl
+
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree exists and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/top/post_cts.tcl
 export TOP_SDC                = flow/top/tva_func.sdc
+export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 15
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# The resizer's slew repair at global route buffers long nets over rows
+# that do not exist, and its own legalizer, which keeps the stock reach of
+# 27 um, then stops on 32 of those buffers (DPL-0036). Timing is therefore
+# repaired only after the tree, and grt_check.tcl judges it here.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = flow/top/legalizer.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/top/grt_check.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = flow/top/final_rc.tcl
+
+# The memories ship no layout. The tile's GDS is merged once it exists.
+TILE_GDS ?= build/tile/results/asap7/tva_tile/base/6_final.gds
+ifneq ($(wildcard $(TILE_GDS)),)
+export ADDITIONAL_GDS   = $(TILE_GDS)
+export GDS_ALLOW_EMPTY  = fakeram.*
+else
+export GDS_ALLOW_EMPTY  = fakeram.*|tva_tile
+endif
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -1,14 +1,114 @@
 # =============================================================================
 # post_cts.tcl
-# Port budgets against the built tree, then repair
+# Memories on the register tree, port budgets, repair
 # =============================================================================
 
+# Memory and tile clock pins
+# Each memory joins the leaf net whose registers lie nearest its clock pin,
+# so that it sees the registers' own insertion delay. A tile pin has 178 fF,
+# so each tile gets a buffer of its own beside its pin, driven from two
+# levels above that leaf. From one level above, the tiles came 78 ps after
+# the registers' mean.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        lappend leaves [list $net [$driver getInst] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+}
+
+proc nearest_leaf {leaves x y} {
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf net buffer leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $net $buffer $distance]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach memory $::top_memory_clock_pins {
+    set pin [$memory findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_leaf $leaves $x $y] net buffer distance
+    $pin connect $net
+    puts [format "Memory %s on %s, %.1f um from its registers" [$memory getName] [$net getName] [expr {$distance / $dbu}]]
+}
+
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set rows   [$block getRows]
+foreach tile $::top_tile_clock_pins {
+    set pin [$tile findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_leaf $leaves $x $y] net buffer distance
+    set parent [[$buffer findITerm A] getNet]
+    set above  [$parent getFirstOutput]
+    if {$above ne "NULL" && [string match clkbuf* [[$above getInst] getName]]} {
+        set parent [[[$above getInst] findITerm A] getNet]
+    }
+
+    set name   "tile_clkbuf_[regsub -all {[^0-9]+} [$tile getName] _]"
+    set driver [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$driver findITerm A] connect $parent
+    [$driver findITerm Y] connect $output
+    $pin connect $output
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    $driver setPlacementStatus PLACED
+    puts [format "Tile %s on %s through %s" [$tile getName] [$parent getName] $name]
+}
+detailed_placement
+
+# Port budgets
 # Runs as POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING set. The port delays of
 # the SDC count from the mean arrival at the registers, which only exists
 # once the tree is built, so the SDC is read again before timing repair.
+# SDC_FILE is unset by this stage, so the path comes in as TOP_SDC.
+# The SDC picks its reference register from the arrivals that it sees, so
+# the memories' new wires are estimated before it is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
-
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree as built
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Setup and hold at both corners
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1

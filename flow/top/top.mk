@@ -9,6 +9,9 @@ TOP_LOGS    = $(TOP_WORK)/logs/asap7/tva/base
 
 TOP_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED  = $(TOP_RESULTS)/3_place.odb
+TOP_CTS     = $(TOP_RESULTS)/4_cts.odb
+TOP_ROUTED  = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL   = $(TOP_RESULTS)/6_final.odb
 
 TOP_RTL := $(shell sed -n '/^export VERILOG_FILES/,/^$$/p' flow/top/config.mk | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
 TOP_VT  := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/top/config.mk)
@@ -27,8 +30,16 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
            TILE_VIEWS=$(TOP_TILE_DIR) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# The tree, routing and final stages take up to 8 threads, as the load on
+# the machine allows.
+TOP_LATE_CORES ?= 4
+TOP_LATE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_LATE_CORES) \
+                TILE_VIEWS=$(TOP_TILE_DIR) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
 TOP_OPENROAD = TOP_PLACED=$(TOP_PLACED) TOP_REPORTS=$(TOP_WORK)/reports/asap7/tva/base \
                TOP_TILE_SLOW_LIB=$(TOP_TILE_DIR)/tva_tile_ss.lib \
+               TOP_TILE_FAST_LIB=$(TOP_TILE_DIR)/tva_tile_ff.lib \
                ASAP7_USE_VT='$(TOP_VT)' \
                openroad -no_init -no_splash -threads 4 -exit
 
@@ -43,8 +54,13 @@ TOP_SYNTH_INPUTS     = $(TOP_RTL) flow/top/top.mk flow/top/config.mk flow/top/tv
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.sha $(TOP_TILE_VIEWS) flow/top/floorplan.tcl \
                        flow/top/geometry.tcl flow/top/blockages.tcl flow/top/pdn.tcl \
                        flow/common/scan_replace.tcl
-TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/segment_place.tcl flow/top/place_repair.tcl \
+TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/global_place.tcl flow/top/segment_place.tcl \
+                       flow/common/scan_stitch.tcl flow/top/place_repair.tcl \
                        flow/top/report_place.tcl flow/common/liberty.tcl
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl \
+                       flow/top/report_timing.tcl
+TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_check.tcl
+TOP_FINAL_INPUTS     = $(TOP_WORK)/route.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
 
 # $(call top_stage,stage,inputs,later stages,output,commands)
 # The commands run when the hash of the inputs differs from the stamp or the
@@ -64,23 +80,49 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
 
 top-synth:
-	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),floorplan place,$(TOP_NETLIST), \
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),floorplan place cts route final,$(TOP_NETLIST), \
 	    $(TOP_ORFS) clean_synth clean_floorplan clean_place && \
 	    $(TOP_ORFS) do-yosys-canonicalize do-yosys)
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),place,$(TOP_RESULTS)/2_floorplan.odb, \
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),place cts route final,$(TOP_RESULTS)/2_floorplan.odb, \
 	    $(TOP_ORFS) clean_floorplan clean_place && \
 	    $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_PLACE_INPUTS),,$(TOP_PLACED), \
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),cts route final,$(TOP_PLACED), \
 	    $(TOP_ORFS) clean_place && \
 	    $(TOP_ORFS) do-place && \
 	    $(TOP_OPENROAD) -log $(TOP_LOGS)/3_report_place.log flow/top/report_place.tcl >/dev/null)
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),route final,$(TOP_CTS), \
+	    $(TOP_LATE_ORFS) clean_cts clean_route clean_finish && \
+	    $(TOP_LATE_ORFS) do-cts && \
+	    for corner in SS FF; do \
+	        TOP_REPORT_DB=$(TOP_CTS) TOP_REPORT_CORNER=$$corner \
+	        $(TOP_OPENROAD) -log $(TOP_LOGS)/4_report_$$corner.log flow/top/report_timing.tcl >/dev/null || exit 1; \
+	    done)
+
+# grt_check.tcl stops the stage after global routing unless timing is
+# nearly met, so that detailed routing starts only from a sound database.
+top-route: top-cts
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),final,$(TOP_ROUTED), \
+	    $(TOP_LATE_ORFS) clean_route clean_finish && \
+	    $(TOP_LATE_ORFS) do-5_1_grt && \
+	    $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
+	    $(TOP_LATE_ORFS) clean_finish && \
+	    $(TOP_LATE_ORFS) do-finish do-gds && \
+	    for corner in SS FF; do \
+	        TOP_REPORT_DB=$(TOP_FINAL) TOP_REPORT_CORNER=$$corner \
+	        $(TOP_OPENROAD) -log $(TOP_LOGS)/6_report_$$corner.log flow/top/report_timing.tcl >/dev/null || exit 1; \
+	    done)
 
 # Floorplan targets on the placed top, or on the floorplan before that
 top-check:

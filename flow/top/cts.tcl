@@ -1,0 +1,73 @@
+# =============================================================================
+# cts.tcl
+# Clock wire estimate, trunk buffer, memory clock pins
+# =============================================================================
+
+# Legalizer reach of the placement for the stock step
+source [file join [file dirname [info script]] legalizer.tcl]
+
+# Clock wires on M5
+# The platform estimates clock wires at 51 ohm/um, and the tree is routed on
+# M4 to M6, where M5 (19 ohm/um) is nearer the truth.
+set_wire_rc -clock -layer M5
+
+# Clock gates in SLVT, four times the drive
+# Synthesis maps every gate to ICGx1 in RVT, which the resizer may not touch.
+# Driving its own subtree, such a gate took 175 ps with a slew of 374 ps and
+# put its registers 300 ps behind the rest.
+set fast_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $fast_gate
+        incr swapped
+    }
+}
+puts "Clock gates swapped to ICGx4 SLVT: $swapped"
+
+# Memory and tile clock pins off the tree
+# The tree builder would put the memories and tiles on a macro tree of their
+# own. The memories would then be clocked well before the registers that
+# they talk to. The tile views carry the unbuffered clock net of the placed
+# tile as a clock tree path (0 to 251 ps), and balanced to it the tiles'
+# branch took 203 delay buffers and up to 2 ns. Both kinds of pin are
+# disconnected here and joined to the register tree in post_cts.tcl.
+set ::top_memory_clock_pins {}
+set ::top_tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
+        lappend ::top_memory_clock_pins $inst
+    } elseif {$master eq "tva_tile"} {
+        lappend ::top_tile_clock_pins $inst
+    } else {
+        continue
+    }
+    [$inst findITerm clk] disconnect
+}
+puts "Clock pins taken off the tree: [llength $::top_memory_clock_pins] memories, [llength $::top_tile_clock_pins] tiles"
+
+# Trunk buffer at the band's west end
+# The clock pin lies at the south-west corner, about 90 um below the nearest
+# row, so a tree rooted there has buffers that the legalizer cannot reach
+# (DPL-0036). One buffer at the west end of the band, level with the west
+# pins, takes every sink, and the tree is built below it.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set root   [[$block findBTerm clk] getNet]
+set sinks  [$root getITerms]
+
+set trunk     [odb::dbInst_create $block $master clk_trunk]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+[$trunk findITerm A] connect $root
+[$trunk findITerm Y] connect $trunk_net
+
+set level [[$block findBTerm rst_n] getBBox]
+$trunk setLocation [expr {[[$block getCoreArea] xMin] + 5 * [$block getDefUnits]}] [$level yMin]
+$trunk setPlacementStatus PLACED
+puts "Clock trunk buffer at [$trunk getLocation] drives [llength $sinks] sinks"
