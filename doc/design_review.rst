@@ -85,13 +85,13 @@ The findings and their fixes are listed below.
      - About 650 um from the pin to a tile clock pin gives 560 to 615 ps against 595 ps.
      - medium
      - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7.
-     - flat timing script (not built yet)
+     - flat timing script (written, not yet run on a routed top)
    * - R11
      - Port registers at the two die ends against their mean
      - Registers at 545 and 645 ps meet the skew budget but lie 50 ps from their mean.
      - medium
      - Port registers on mirror-image leaves within 25 ps of their mean.
-     - top sign-off clocks check (not run yet)
+     - top sign-off clocks check (not run yet); flat timing script
    * - S1
      - Turned SRAMs cannot be made
      - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.
@@ -103,7 +103,7 @@ The findings and their fixes are listed below.
      - Sixteen tiles at 10 mW each are missing from the top's analysis, so both levels pass while the rails drop more than 3%.
      - high
      - Each tile is counted at its own power under the sustained workload, taken from the tile's sign-off run.
-     - IR sum script (not built yet)
+     - IR sum script (written, not yet run on a routed top)
    * - S3
      - Disabled slots add weight at a high temperature
      - One seed, 127 disabled slots and exponent 8 add 12,573 to S, so p of a perfect track is 5.

@@ -22,4 +22,6 @@ detailed routing, which no run has reached yet.
    top-place-1           top, L=4   place     -36.6         -1,939.5   +14.1     0      2,405           top-place-1.rst
    top-place-2           top, L=3   place     +6.1          0.0        +12.9     0      2,393           top-place-2.rst
    tile-route-1          tile, L=3  final     +1.0          0.0        +5.7 FF   0      3,526           tile-route-1.rst
+   tile-signoff-1        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-1.rst
+   top-route-1           top, L=3   grt       -1,920.7      -156,530   -45.0     0      n/a             top-route-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================

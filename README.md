@@ -11,10 +11,12 @@ streamer in a central band between two rows of eight hardened tiles,
 
 ![Placed top](runs/top-place.png)
 
-The block is **not signed off**. Both levels are placed at full size, and
-the tile is routed to GDS; its whole sign-off run passes every layout,
-timing and netlist check. The top's clock tree, routing, GDS and whole
-sign-off run are still open.
+The block is **not signed off**. The tile `tva_tile` is routed to GDS and
+its whole sign-off run gives SIGNOFF PASS (run tile-signoff-1, commit
+ec86b9f). The top is placed at full size with its scan chains and clock
+tree, and routes globally without overflow, but its timing on the routed
+wires is far off and detailed routing, GDS and its whole sign-off run are
+still open.
 
 ## Targets and results
 
@@ -38,6 +40,10 @@ measured figure and the run and commit that gave it.
 | Tile clock latency from its pin | at most 200 ps | 128 to 165 ps at SS | tile-route-1, aec2182 |
 | Tile DRC, LVS, routing markers | none | none | tile-route-1, aec2182 |
 | Tile static IR drop | at most 1% | 0.44% (7.38 mW) | tile-route-1, aec2182 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-1, ec86b9f |
+| Top setup at SS after the clock tree | not negative | -3.1 ps (estimated wires) | top-route-1, 2b6731f |
+| Top setup at SS, global-route wires | not negative | -1,920.7 ps | top-route-1, 2b6731f |
+| Clock to tile pins | at most 360 ps | 470 to 506 ps at SS | top-route-1, 2b6731f |
 | Top period, hold, IR, DRC, LVS | sign-off | not run | |
 
 ## Layout of the repository
@@ -78,14 +84,15 @@ Closed:
 - reference model and testbench, all runs passing, mutant and coverage bars
   met
 - tile and top through placement at full size, on the designed floorplan
-
-- tile clock tree, routing, GDS and a whole sign-off run with only the
-  record open
+- tile clock tree, routing, GDS and a whole sign-off run with SIGNOFF PASS
 
 Open, listed in `signoff/pending`:
 
-- the top's clock tree, routing, GDS and the hand-off views
-- the top's whole sign-off run, and the tile's recorded figures
-- stitching of the top's own scan chains and a shift simulation of every
-  chain
-- flat timing, insertion delay and IR sum over both levels
+- the top's timing on routed wires: the flow's post-route repair cannot
+  place its buffers (DPL-0036), so detailed routing was not started
+- the planned clock trunk and H-tree, and the 360 ps budget to the tile pins
+- the top's detailed routing, GDS and hand-off views, and its whole
+  sign-off run
+- a shift simulation of the top's own chains (the tile's pass)
+- flat timing and the IR sum over both levels, whose scripts are written
+  but have no routed top to read
