@@ -33,7 +33,9 @@ early: early-tile early-top
 early-tile: tile-place
 	signoff run signoff/tva_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_OUT)/early-tile
 
-early-top: tile-views top-synth
+# The tile's views are read where they exist. Before the tile is routed the
+# top is judged without the paths into its tiles.
+early-top: top-synth
 	signoff run signoff/tva.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early-top
 
 # ============================================================================
