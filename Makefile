@@ -11,7 +11,8 @@ include flow/top/top.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift reset-x
+.PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift reset-x \
+        signoff signoff-tile signoff-top flat-timing ir-sum
 
 # ============================================================================
 # Continuous integration
@@ -56,3 +57,26 @@ scan-shift: tile-place
 
 reset-x: tile-place top-synth
 	bash scripts/check_reset_x.sh $(TOP_NETLIST) $(TILE_PLACED) build/owncheck/reset_x
+
+# ============================================================================
+# Whole sign-off of both levels
+# ============================================================================
+# make -k signoff rebuilds both levels from the RTL, runs the command on each
+# and then the project's own checks across them.
+signoff: signoff-tile signoff-top scan-shift reset-x flat-timing ir-sum
+
+signoff-tile: tile-views
+	signoff run signoff/tva_tile.toml --out $(SIGNOFF_OUT)/tva_tile
+
+signoff-top: signoff-tile top-final
+	signoff run signoff/tva.toml --out $(SIGNOFF_OUT)/tva
+
+flat-timing: signoff-top
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        bash scripts/check_flat_timing.sh --mode $$mode --corner $$corner --work build/flat/$$mode-$$corner || exit 1; \
+	    done; \
+	done
+
+ir-sum: signoff-top
+	python3 scripts/check_ir_sum.py --top $(SIGNOFF_OUT)/tva/report.json --tile $(SIGNOFF_OUT)/tva_tile/report.json

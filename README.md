@@ -72,7 +72,10 @@ analysis under `signoff`, the tile through placement, the early constraint check
 both levels and the floorplan and scan checks. `.ci/run` calls it.
 
 Other targets: `make tile-place`, `make tile-views`, `make top-place`,
-`make function`, `make early`, `make checks`.
+`make function`, `make early`, `make checks`. `make -k signoff` rebuilds
+both levels from the RTL, runs `signoff` on each and then the own checks
+across them. It has not yet run end to end, because the top's route check
+stops before detailed routing (run top-route-1).
 
 ## Closed and open
 
