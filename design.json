@@ -51,6 +51,7 @@
       "+test=sizes",
       "+test=extremes",
       "+test=reserved",
+      "+test=saturate",
       "+test=seedorder",
       "+test=random +seed=4",
       "+test=random +seed=5"

@@ -61,6 +61,13 @@ review findings are given in the design review record.
      - Reserved words, ``trk_last`` on a reserved word and on words beyond
        the track and seed limits.
      - R7, S4
+   * - ``test=saturate``
+     - One event of 24 tracks, 12 seeds and 65,540 reserved words, of which
+       five arrive after the reserved-word count has reached 65,535. The
+       trailer must hold the count at 65,535. A short event with three
+       reserved words follows, and its count starts again from 0. The run
+       takes about 100,000 cycles, the longest of all runs.
+     - none
    * - ``test=seedorder``
      - Back-to-back events with seeds first and slow results, so that a
        waiting event's seeds would be overwritten by the next one.
@@ -144,6 +151,6 @@ exists yet, so the check was tried only on made-up reports.
 5 Not covered
 =============
 
-The 16-bit saturation of the reserved-word count and the wrap of the event
-number at 4,096 are not reached by any run, because the runs would exceed
-the time budget. The scan shift mode is not simulated by this testbench.
+The wrap of the event number at 4,096 is not reached by any run, because
+such a run would exceed the time budget. The scan shift mode is not
+simulated by this testbench.

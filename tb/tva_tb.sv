@@ -943,6 +943,40 @@ module tva_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run: saturate
+    // ------------------------------------------------------------------------
+    task automatic run_saturate();
+        word_t physics[$];
+
+        // Room for one accepted word every two cycles
+        max_cycles = 150000;
+        ready_percent = 70;
+
+        // Reserved-word count past its limit
+        // Sixteen bursts of 4,096 take the count to 65,535 and one word beyond.
+        // Four single words follow among the later tracks and seeds, so 65,540
+        // are dropped in all and the trailer must still read 65,535.
+        add_physics(24, 12, INTERLEAVED);
+        physics = pending;
+        pending.delete();
+        foreach (physics[i]) begin
+            if (i < 16)
+                repeat (4096) pending.push_back(reserved_word());
+            else if (i % 4 == 0 && i < 32)
+                pending.push_back(reserved_word());
+            pending.push_back(physics[i]);
+        end
+        send_event();
+
+        // Count from 0 again
+        add_physics(10, 4, INTERLEAVED);
+        for (int i = 0; i < 3; i++)
+            pending.insert(random_range(0, pending.size()), reserved_word());
+        send_event();
+        wait_idle();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run: seedorder
     // ------------------------------------------------------------------------
     task automatic run_seedorder();
@@ -1081,6 +1115,7 @@ module tva_tb;
             "sizes":        run_sizes();
             "extremes":     run_extremes();
             "reserved":     run_reserved();
+            "saturate":     run_saturate();
             "seedorder":    run_seedorder();
             "random":       run_random();
             default:        fail($sformatf("unknown test %s", test_name));
