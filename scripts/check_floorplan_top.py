@@ -1,8 +1,8 @@
 # =============================================================================
 # check_floorplan_top.py
-# Top floorplan against its macro, pin and layer targets
+# Top floorplan, scan and SLVT share against targets
 # =============================================================================
-# Run with: openroad -python -exit scripts/check_floorplan_top.py TOP.odb
+# Run with: openroad -python -no_splash -exit scripts/check_floorplan_top.py TOP.odb
 #           [--config flow/top/config.mk]
 
 import argparse
@@ -21,6 +21,11 @@ TOP_LAYER = "M7"
 MEMORIES = ("fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32")
 UPRIGHT = ("R0", "MX", "MY", "R180")
 PINS_EAST = ("MY", "R180")
+TILE = "tva_tile"
+TOP_CHAINS = 16
+SCAN_PORTS = 144
+CHAIN_LIMIT = 450
+SLVT_SHARE = 25.0
 
 failures = 0
 
@@ -48,6 +53,61 @@ def micron(block, value):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def is_buffer(inst):
+    return re.match(r"(BUF|HB|INV)", inst.getMaster().getName()) is not None
+
+
+def signal_pins(inst, direction):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getIoType() == direction and iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def pin_name(iterm):
+    return f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()}"
+
+
+def scan_loads(net, seen):
+    """SI pins, scan outputs and tile scan inputs reached through buffers and inverters."""
+    flops, ports, tile_pins = [], [], []
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName() == TILE:
+                if iterm.getMTerm().getName().startswith("scan_in"):
+                    tile_pins.append(iterm)
+            elif iterm.getMTerm().getName() == "SI":
+                flops.append(inst)
+            elif is_buffer(inst):
+                stack += [output.getNet() for output in signal_pins(inst, "OUTPUT") if output.getNet() is not None]
+    return flops, ports, tile_pins
+
+
+def tile_driver(net):
+    """Tile scan output driving a net through buffers only."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName() == TILE:
+            return drivers[0] if drivers[0].getMTerm().getName().startswith("scan_out") else None
+        inputs = signal_pins(inst, "INPUT")
+        if not re.match(r"(BUF|HB)", inst.getMaster().getName()) or len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
 
 
 arguments = argparse.ArgumentParser()
@@ -196,6 +256,85 @@ for net in block.getNets():
                 above.add(f"{net.getName()} {layer.getName()}")
 report(not above, "layers", f"pins and supply wires up to {TOP_LAYER}" +
        (f", above it: {', '.join(sorted(above)[:8])}" if above else ""))
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+nets = {}
+missing = []
+for index in range(SCAN_PORTS):
+    for name in (f"scan_in[{index}]", f"scan_out[{index}]"):
+        bterm = block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            missing.append(name)
+        else:
+            nets[name] = bterm.getNet()
+report(not missing, "scan ports", f"{2 * SCAN_PORTS - len(missing)} of {2 * SCAN_PORTS} scan_in and scan_out ports connected" +
+       (f", missing: {' '.join(missing[:8])}" if missing else ""))
+
+# Top chains
+# A QN can also drive functional logic, so only SI pins and the scan_out port
+# are followed from it. SDFHx* has no Q output, which inverts every stage.
+scan_flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+on_chain = set()
+broken, lengths = [], []
+for chain in range(TOP_CHAINS):
+    net = nets.get(f"scan_in[{chain}]")
+    length, seen, end = 0, set(), None
+    while net is not None:
+        flops, ports, tile_pins = scan_loads(net, seen)
+        if ports and not flops and not tile_pins:
+            end = ports
+            break
+        if len(flops) != 1 or ports or tile_pins:
+            break
+        flop = flops[0]
+        if flop.getId() in on_chain:
+            break
+        on_chain.add(flop.getId())
+        length += 1
+        output = flop.findITerm("QN")
+        net = output.getNet() if output is not None else None
+    lengths.append(length)
+    if end != [f"scan_out[{chain}]"]:
+        broken.append(f"{chain} after {length}")
+chained = len(on_chain & scan_flops)
+report(scan_flops and not broken and chained == len(scan_flops) and max(lengths) < CHAIN_LIMIT, "top scan chains",
+       f"{TOP_CHAINS} chains of {min(lengths)} to {max(lengths)} flops (under {CHAIN_LIMIT}), "
+       f"{chained} of {len(scan_flops)} scan flops chained" +
+       (f", not reaching their scan_out: {', '.join(broken)}" if broken else ""))
+
+# Tile chains
+# These are traced by the tile check, so only the buffered hop from each port
+# to a single tile scan pin is checked here.
+reached, driven, wrong = {}, {}, []
+for index in range(TOP_CHAINS, SCAN_PORTS):
+    name = f"scan_in[{index}]"
+    flops, ports, tile_pins = scan_loads(nets[name], set()) if name in nets else ([], [], [])
+    if flops or ports or len(tile_pins) != 1:
+        wrong.append(name)
+    else:
+        reached[name] = pin_name(tile_pins[0])
+    name = f"scan_out[{index}]"
+    driver = tile_driver(nets.get(name))
+    if driver is None:
+        wrong.append(name)
+    else:
+        driven[name] = pin_name(driver)
+shared = len(reached) - len(set(reached.values())) + len(driven) - len(set(driven.values()))
+count = SCAN_PORTS - TOP_CHAINS
+report(not wrong and not shared, "tile scan ports",
+       f"{len(reached)} of {count} scan_in reach a tile scan input, {len(driven)} of {count} scan_out "
+       f"driven by a tile scan output, {shared} tile pins shared" + (f", wrong: {' '.join(wrong[:8])}" if wrong else ""))
+
+# -----------------------------------------------------------------------------
+# Threshold voltage
+# -----------------------------------------------------------------------------
+cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
+slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+share = 100.0 * slvt / len(cells) if cells else 100.0
+report(cells and share <= SLVT_SHARE, "SLVT share",
+       f"{slvt} of {len(cells)} top cells, {share:.1f}% (at most {SLVT_SHARE:g}%)")
 
 print(f"FAIL: {failures} checks failed" if failures else "PASS: every check passed")
 sys.exit(1 if failures else 0)
