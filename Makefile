@@ -12,7 +12,7 @@ include flow/top/top.mk
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift reset-x \
-        signoff signoff-tile signoff-top flat-timing ir-sum
+        signoff signoff-tile signoff-top check-final flat-timing ir-sum
 
 # ============================================================================
 # Continuous integration
@@ -63,13 +63,20 @@ reset-x: tile-place top-synth
 # ============================================================================
 # make -k signoff rebuilds both levels from the RTL, runs the command on each
 # and then the project's own checks across them.
-signoff: signoff-tile signoff-top scan-shift reset-x flat-timing ir-sum
+signoff: signoff-tile signoff-top scan-shift reset-x check-final flat-timing ir-sum
 
 signoff-tile: tile-views
 	signoff run signoff/tva_tile.toml --out $(SIGNOFF_OUT)/tva_tile
 
+# The IR feed points follow the final grid, so they are written again first.
 signoff-top: signoff-tile top-final
+	openroad -python -no_splash -exit scripts/power_sources.py $(TOP_FINAL) --toml signoff/tva.toml
 	signoff run signoff/tva.toml --out $(SIGNOFF_OUT)/tva
+
+# Floorplan, scan and SLVT targets on both final databases
+check-final: signoff-top
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_FINAL) --synth $(TILE_RESULTS)/1_synth.odb
+	openroad -python -no_splash -exit scripts/check_floorplan_top.py $(TOP_FINAL)
 
 flat-timing: signoff-top
 	for mode in func shift; do \

@@ -72,7 +72,7 @@ The findings and their fixes are listed below.
      - Die aspect against 2.5:1
      - Upright memories give 2.27:1.
      - high
-     - Superseded by S1. The memories stay upright and the die is about 2.3:1.
+     - Superseded by S1. The memories stay upright and the die is about 2.2:1.
      - top floorplan check
    * - R9
      - Cell ceilings against the size check
@@ -96,7 +96,7 @@ The findings and their fixes are listed below.
      - Turned SRAMs cannot be made
      - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.
      - high
-     - Memories only in R0, MX, MY or R180, held by the floorplan check. The band is about 50 um and the die about 2.3:1.
+     - Memories only in R0, MX, MY or R180, held by the floorplan check. The band is 60.48 um, because 50 um could not carry the nets that cross the band beside the track buffers (run top-route-2), and the die is about 2.2:1.
      - top floorplan check
    * - S2
      - Top IR drop without the tiles' power

@@ -427,10 +427,18 @@ south-west corner.
 The SRAMs stand upright (R0 or MY) in one row along the band, because a
 macro turned by 90 degrees would have its fins and gates at right angles
 to those of the standard cells, which the process cannot make. The band is
-therefore about 50 um high, and the die is about 2.3:1 rather than 2.5:1.
+therefore 60.48 um high, and the die is about 2.2:1 rather than 2.5:1. A
+band of 50.22 um, just above the memories' 42 um, left strips of 4 um beside
+each memory, and with M6 over the memory they could not carry the 750 to
+900 nets that cross the band near the track buffers. Global routing then
+needed 25 rip-up rounds and 20 minutes, and its detours left setup 850 ps
+short before repair. The taller band routes in one minute.
 The floorplan script allows only R0, MX, MY and R180 for a memory. The
 track buffers and the seed memory stand west of the hub, mirrored so that
-their pins face it. The result memories and the vertex memory stand at the
+their pins face it. The four track buffers stand 14.04 um apart, with rows
+in each gap for the gates that take their read data, and the group ends
+30.96 um west of segment node 1, short of the stretch nearest the hub where
+most nets cross the band. The result memories and the vertex memory stand at the
 east end of the band in data-flow order (hub, result memories, vertex
 memory, streamer, result pins), with their pins facing the hub, so that the
 streamer's output register lies by the east edge. The four segment nodes
@@ -447,8 +455,8 @@ The sizes below follow from the tile's outline.
    ============================  ===============================
    Tile                          59.4 x 89.1 um
    Tile pitch, channel           69.12 um, 9.72 um
-   Band                          50.22 um
-   Die                           554.688 x 239.760 um (2.31:1)
+   Band                          60.48 um
+   Die                           554.688 x 250.560 um (2.21:1)
    ============================  ===============================
 
 12 Clock

@@ -150,19 +150,19 @@ export PRE_CTS_TCL            = flow/top/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/top/post_cts.tcl
 export TOP_SDC                = flow/top/tva_func.sdc
+export TOP_TILE_SLOW_LIB      = $(TILE_SLOW_LIB)
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 15
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-# The resizer's slew repair at global route buffers long nets over rows
-# that do not exist, and its own legalizer, which keeps the stock reach of
-# 27 um, then stops on 32 of those buffers (DPL-0036). Timing is therefore
-# repaired only after the tree, and grt_check.tcl judges it here.
+# The flow's own repair at global route is replaced by grt_repair.tcl, which
+# catches the resizer's legalizer stops (DPL-0036) and legalizes with the
+# placement's reach. grt_check.tcl then judges timing.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = flow/top/legalizer.tcl
-export POST_GLOBAL_ROUTE_TCL  = flow/top/grt_check.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/top/grt_repair.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -131,16 +131,25 @@ proc snap_mem {x} {
 }
 
 # Track buffers, between segment nodes 0 and 1
+# With gaps of pin_gap alone, the read multiplexer's first gates had no row
+# in front of their memory and were legalized 40 um west of the cluster,
+# and their nets then crossed all four memories on M6 (run top-route-1).
+# Each gap therefore holds rows for the gates that take the read data. The
+# cluster ends track_clear west of segment node 1, because from there to the
+# hub about 900 nets cross the band, more than M6 over a memory and its two
+# 4 um strips can carry.
+set track_gap   14.04
+set track_clear 30.96
 set track_buffers [find_macros_of fakeram_256x64 {g_track_buffer\[\d+\]}]
 if {[llength $track_buffers] != 4} {
     error "Found [llength $track_buffers] track buffer macros, not 4"
 }
 set width [to_um [[[lindex $track_buffers 0] getMaster] getWidth]]
-set span  [expr {4 * $width + 3 * $pin_gap}]
-set x     [snap_mem [expr {([lindex $node_x 0] + [lindex $node_x 1] - $span) / 2.0}]]
+set span  [expr {4 * $width + 3 * $track_gap}]
+set x     [snap_mem [expr {[lindex $node_x 1] - $track_clear - $span}]]
 foreach inst $track_buffers {
     place_memory $inst $x [memory_y $inst] MY
-    set x [expr {$x + $width + $pin_gap}]
+    set x [snap_mem [expr {$x + $width + $track_gap}]]
 }
 
 # Seed memory, just west of the hub

@@ -18,7 +18,7 @@ namespace eval ::top_geometry {
     variable edge_margin 5.0
     variable channel_min 8.0
     variable channel_max 10.0
-    variable band_height 50.22
+    variable band_height 60.48
     variable core_margin 1.08
 
     proc snap_up {value grid} {

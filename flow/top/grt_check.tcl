@@ -3,7 +3,7 @@
 # Timing at global route, judged before detailed routing
 # =============================================================================
 
-# Runs as POST_GLOBAL_ROUTE_TCL, after the flow's own repair. global_route
+# Sourced by grt_repair.tcl once its repair is done. global_route
 # stops by itself on overflow. Setup reads 20 to 45 ps pessimistic here on
 # ASAP7, so a miss of up to 25 ps still goes on to detailed routing, while
 # hold must be met outright.

@@ -3,12 +3,9 @@
 # Memories on the register tree, port budgets, repair
 # =============================================================================
 
-# Memory and tile clock pins
+# Memory clock pins
 # Each memory joins the leaf net whose registers lie nearest its clock pin,
-# so that it sees the registers' own insertion delay. A tile pin has 178 fF,
-# so each tile gets a buffer of its own beside its pin, driven from two
-# levels above that leaf. From one level above, the tiles came 78 ps after
-# the registers' mean.
+# so that it sees the registers' own insertion delay.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set leaves {}
@@ -33,52 +30,124 @@ foreach net [$block getNets] {
     }
 }
 
-proc nearest_leaf {leaves x y} {
+foreach memory $::top_memory_clock_pins {
+    set pin [$memory findITerm clk]
+    lassign [$pin getAvgXY] found x y
     set best {}
     set best_distance 1e18
     foreach leaf $leaves {
         lassign $leaf net buffer leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best [list $net $buffer $distance]
+            set best $net
             set best_distance $distance
         }
     }
-    return $best
+    $pin connect $best
+    puts [format "Memory %s on %s, %.1f um from its registers" [$memory getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
 
-foreach memory $::top_memory_clock_pins {
-    set pin [$memory findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    lassign [nearest_leaf $leaves $x $y] net buffer distance
-    $pin connect $net
-    puts [format "Memory %s on %s, %.1f um from its registers" [$memory getName] [$net getName] [expr {$distance / $dbu}]]
+# Tile clock pins
+# A tile's registers sit its own latency (the view's clock tree path) behind
+# its clock pin, so the pin must see the clock that much before the top's
+# registers do. Each tile gets a BUFx12 beside its pin, fed from the ungated
+# tree net whose arrival, plus the new buffer and its wire, comes nearest to
+# the registers' mean less the tile's latency.
+# The placement's SDC is still loaded, so the clock exists here.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc slow_arrival_ps {iterm} {
+    set cell [get_cells [[$iterm getInst] getName]]
+    set pin  [get_pins -of_objects $cell -filter "name == [[$iterm getMTerm] getName]"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk]} { return "" }
+    set times [dict values [dict get $found clk]]
+    return [expr {[tcl::mathfunc::max {*}$times] * 1e12}]
 }
 
+set register_times {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set time [slow_arrival_ps [$inst findITerm CLK]]
+    if {$time ne ""} { lappend register_times $time }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+# Tree nets that no clock gate drives, from the trunk down
+set feeds {}
+set frontier [list [[[$block findInst clk_trunk] findITerm Y] getNet]]
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+        set driver [$net getFirstOutput]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lappend feeds [list $net [slow_arrival_ps $driver] $driver_x $driver_y]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                # The tree builder's dummy loads drive nothing.
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend next $output }
+            }
+        }
+    }
+    set frontier $next
+}
+
+# Tile latency from its SS view, midway between the early and late rise
+set view [open $::env(TOP_TILE_SLOW_LIB)]
+set text [read $view]
+close $view
+set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text]
+if {[llength $paths] != 4} {
+    error "Expected the clock tree paths of one clock pin in $::env(TOP_TILE_SLOW_LIB)"
+}
+set tile_latency [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+set target [expr {$register_mean - $tile_latency}]
+puts [format "Register mean %.1f ps at SS, tile latency %.1f ps, tile pin target %.1f ps" \
+    $register_mean $tile_latency $target]
+
+# The new buffer takes about 30 ps, and its input wire about 0.25 ps a
+# micron on M5 at these loads.
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set rows   [$block getRows]
 foreach tile $::top_tile_clock_pins {
     set pin [$tile findITerm clk]
     lassign [$pin getAvgXY] found x y
-    lassign [nearest_leaf $leaves $x $y] net buffer distance
-    set parent [[$buffer findITerm A] getNet]
-    set above  [$parent getFirstOutput]
-    if {$above ne "NULL" && [string match clkbuf* [[$above getInst] getName]]} {
-        set parent [[[$above getInst] findITerm A] getNet]
+    set best {}
+    set best_error 1e18
+    foreach feed $feeds {
+        lassign $feed net time feed_x feed_y
+        if {$time eq ""} continue
+        set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+        set error [expr {abs($time + 30.0 + 0.25 * $distance - $target) + 0.05 * $distance}]
+        if {$error < $best_error} {
+            set best [list $net $time $distance]
+            set best_error $error
+        }
     }
+    lassign $best net time distance
 
     set name   "tile_clkbuf_[regsub -all {[^0-9]+} [$tile getName] _]"
     set driver [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$driver findITerm A] connect $parent
+    [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $output
     $pin connect $output
     $driver setLocation [expr {int($x)}] [expr {int($y)}]
     $driver setPlacementStatus PLACED
-    puts [format "Tile %s on %s through %s" [$tile getName] [$parent getName] $name]
+    puts [format "Tile %s on %s (%.1f ps, %.1f um away) through %s" \
+        [$tile getName] [$net getName] $time $distance $name]
 }
 detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach tile $::top_tile_clock_pins {
+    puts [format "Tile %s clock pin at %.1f ps" [$tile getName] [slow_arrival_ps [$tile findITerm clk]]]
+}
 
 # Port budgets
 # Runs as POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING set. The port delays of

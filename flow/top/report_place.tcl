@@ -117,8 +117,11 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # Congestion
 # -----------------------------------------------------------------------------
 # A global route of the placed band with the platform's layer settings, as
-# an estimate only: the clock tree and timing repair are still to come.
+# an estimate only: the clock tree and timing repair are still to come. Three
+# rip-up rounds take half a minute and rank floorplans by their overflow.
+# Thirty took ten minutes and once stopped on GRT-0228 (an edge usage of
+# 65535).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 3 \
     -congestion_report_file $::env(TOP_REPORTS)/3_place_congestion.rpt -verbose

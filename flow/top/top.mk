@@ -59,7 +59,7 @@ TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/global_place.tcl flow/
                        flow/top/report_place.tcl flow/common/liberty.tcl
 TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl \
                        flow/top/report_timing.tcl
-TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_check.tcl
+TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
 TOP_FINAL_INPUTS     = $(TOP_WORK)/route.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
 
 # $(call top_stage,stage,inputs,later stages,output,commands)
