@@ -11,7 +11,7 @@ include flow/top/top.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift reset-x \
+.PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift scan-shift-top reset-x \
         signoff signoff-tile signoff-top check-final flat-timing ir-sum
 
 # ============================================================================
@@ -55,6 +55,9 @@ check-top: top-floorplan top-check
 scan-shift: tile-place
 	bash scripts/check_scan_shift.sh $(TILE_PLACED) build/owncheck/scan_shift
 
+scan-shift-top: top-route
+	bash scripts/check_scan_shift.sh --top $(TOP_ROUTED) build/owncheck/scan_shift_top
+
 reset-x: tile-place top-synth
 	bash scripts/check_reset_x.sh $(TOP_NETLIST) $(TILE_PLACED) build/owncheck/reset_x
 
@@ -63,7 +66,7 @@ reset-x: tile-place top-synth
 # ============================================================================
 # make -k signoff rebuilds both levels from the RTL, runs the command on each
 # and then the project's own checks across them.
-signoff: signoff-tile signoff-top scan-shift reset-x check-final flat-timing ir-sum
+signoff: signoff-tile signoff-top scan-shift scan-shift-top reset-x check-final flat-timing ir-sum
 
 signoff-tile: tile-views
 	signoff run signoff/tva_tile.toml --out $(SIGNOFF_OUT)/tva_tile

@@ -4,7 +4,7 @@
 # ASAP7 cell models for gate simulation in Icarus
 # =============================================================================
 # Run with: python3 scripts/gate_sim_cells.py OUT.v NETLIST.v [NETLIST.v ...]
-#           [--models DIR]
+#           [--models DIR] [--black-boxes PINS.txt]
 
 import argparse
 import glob
@@ -35,14 +35,39 @@ def read_models(folder):
     return modules, primitives
 
 
-def used_cells(paths):
+def used_cells(paths, black_boxes):
     cells = set()
     for path in paths:
         for match in INSTANCE.finditer(open(path).read()):
             name = match.group(1)
-            if SUFFIX.match(name) or PHYSICAL.match(name):
+            if SUFFIX.match(name) or PHYSICAL.match(name) or name in black_boxes:
                 cells.add(name)
     return cells
+
+
+def read_black_boxes(path):
+    """Signal pins of each macro from lines of master, pin and direction"""
+    boxes = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 3:
+            continue
+        master, pin, direction = fields
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        name, index = (bit.group(1), int(bit.group(2))) if bit else (pin, None)
+        port = boxes.setdefault(master, {}).setdefault(name, [direction.lower(), []])
+        if index is not None:
+            port[1].append(index)
+    return boxes
+
+
+def black_box(master, ports):
+    lines = [f"module {master} ({', '.join(ports)});"]
+    for name, (direction, bits) in ports.items():
+        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        lines.append(f"    {direction} {width}{name};")
+    lines.append("endmodule\n")
+    return lines
 
 
 def port_directions(body):
@@ -59,7 +84,10 @@ def main():
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--models", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--black-boxes", help="macro pins to write as empty modules")
     args = parser.parse_args()
+
+    black_boxes = read_black_boxes(args.black_boxes) if args.black_boxes else {}
 
     modules, primitives = read_models(args.models)
     if not modules:
@@ -82,7 +110,11 @@ def main():
     missing = []
     stubs = []
     flops = []
-    for cell in sorted(used_cells(args.netlists)):
+    for cell in sorted(used_cells(args.netlists, black_boxes)):
+        if cell in black_boxes:
+            stubs.append(cell)
+            lines.extend(black_box(cell, black_boxes[cell]))
+            continue
         base = SUFFIX.match(cell)
         if base is None or base.group(1) not in kit_names:
             if PHYSICAL.match(cell):

@@ -4,7 +4,7 @@
 # Scan chains of a flat netlist, traced from each output
 # =============================================================================
 # Run with: python3 scripts/scan_chains.py NETLIST.v [--bench chains.svh]
-#           [--table chains.txt]
+#           [--table chains.txt] [--chains COUNT]
 
 import argparse
 import re
@@ -127,10 +127,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--bench", help="expected lengths and inversions for the testbench")
     parser.add_argument("--table", help="flops of each chain in order")
+    parser.add_argument("--chains", type=int, help="trace only the first COUNT scan ports")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
     chains = netlist.chain_count()
+    if args.chains is not None:
+        if args.chains > chains:
+            sys.exit(f"FAIL netlist: {chains} scan inputs, {args.chains} chains asked for")
+        chains = args.chains
     all_flops = netlist.flops()
     if chains == 0 or not all_flops:
         sys.exit(f"FAIL netlist: {chains} scan inputs, {len(all_flops)} scan flops")

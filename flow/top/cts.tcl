@@ -25,27 +25,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock gates swapped to ICGx4 SLVT: $swapped"
 
-# Memory and tile clock pins off the tree
-# The tree builder would put the memories and tiles on a macro tree of their
-# own. The memories would then be clocked well before the registers that
-# they talk to. The tile views carry the unbuffered clock net of the placed
-# tile as a clock tree path (0 to 251 ps), and balanced to it the tiles'
-# branch took 203 delay buffers and up to 2 ns. Both kinds of pin are
+# Memory clock pins off the tree
+# The tree builder puts macros on a macro tree of its own, which it balances
+# against the register tree by the clock tree path of each macro's view.
+# The tiles stay on it: their registers then come within a few ps of the
+# top's on average. The memories have no such path and would be clocked
+# well before the registers that they talk to, so their pins are
 # disconnected here and joined to the register tree in post_cts.tcl.
 set ::top_memory_clock_pins {}
-set ::top_tile_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match fakeram* $master]} {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
         lappend ::top_memory_clock_pins $inst
-    } elseif {$master eq "tva_tile"} {
-        lappend ::top_tile_clock_pins $inst
-    } else {
-        continue
+        [$inst findITerm clk] disconnect
     }
-    [$inst findITerm clk] disconnect
 }
-puts "Clock pins taken off the tree: [llength $::top_memory_clock_pins] memories, [llength $::top_tile_clock_pins] tiles"
+puts "Memory clock pins taken off the tree: [llength $::top_memory_clock_pins]"
 
 # Trunk buffer at the band's west end
 # The clock pin lies at the south-west corner, about 90 um below the nearest
@@ -57,7 +51,7 @@ set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set root   [[$block findBTerm clk] getNet]
 set sinks  [$root getITerms]
 
-set trunk     [odb::dbInst_create $block $master clk_trunk]
+set trunk     [odb::dbInst_create $block $master clk_trunk_buffer]
 set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
 foreach iterm $sinks {

@@ -1,12 +1,17 @@
 // ============================================================================
 // scan_shift_tb.sv
-// Shift test of every scan chain of the tile netlist
+// Shift test of the scan chains of a tile or top netlist
 // ============================================================================
 `timescale 1ns/1ps
+
+`ifndef DUT
+`define DUT tva_tile
+`endif
 
 module scan_shift_tb;
 
     parameter int CHAINS = 8;
+    parameter int PORTS = CHAINS;
     parameter int MAX_LENGTH = 311;
     parameter int MARGIN = 40;
 
@@ -16,14 +21,15 @@ module scan_shift_tb;
     logic              clk = 1'b0;
     logic              rst_n = 1'b0;
     logic              scan_en = 1'b1;
-    logic [CHAINS-1:0] scan_in = '0;
-    wire  [CHAINS-1:0] scan_out;
+    logic [PORTS-1:0]  scan_in = '0;
+    wire  [PORTS-1:0]  scan_out;
 
     always #(PERIOD / 2) clk = ~clk;
 
     // Functional inputs stay open, because the flops and clock gates
-    // take only SI and SE while scan_en is high.
-    tva_tile dut (
+    // take only SI and SE while scan_en is high. Scan inputs above CHAINS
+    // stay low.
+    `DUT dut (
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
@@ -84,17 +90,17 @@ module scan_shift_tb;
                 scan_in[c] = lfsr[c][0];
                 lfsr[c]    = lfsr_step(lfsr[c]);
             end
-            sent[shift] = scan_in;
+            sent[shift] = scan_in[CHAINS-1:0];
             @(posedge clk);
             #(PERIOD / 4);
-            seen[shift] = scan_out;
+            seen[shift] = scan_out[CHAINS-1:0];
         end
 
         // ------------------------------------------------------------------------
         // Verdict
         // ------------------------------------------------------------------------
         if (chain_count != CHAINS) begin
-            $display("FAIL bench: %0d chains traced, the tile has %0d scan outputs", chain_count, CHAINS);
+            $display("FAIL bench: %0d chains traced, %0d expected", chain_count, CHAINS);
             failures++;
         end
 
