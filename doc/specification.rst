@@ -545,3 +545,13 @@ The top's figures are from a plain synthesis of the band with the tiles and
 memories as black boxes. The flow's own synthesis of the top at three lanes
 gives 13,655 cells, so the block synthesizes to 398,119 cells. After
 placement the tile holds 27,837 cells and the top 15,613 of its own.
+
+16 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit ``bdd06fc``, the last commit that
+changed ``rtl/``. The runs since then, the tile's whole sign-off run and
+the top's placement, clock tree and routing, called for no RTL change, and
+the testbench reaches 99.89% of lines and 99.53% of branches. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+and that reason is given in its commit message and in the run table.
