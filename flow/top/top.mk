@@ -60,7 +60,8 @@ TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/global_place.tcl flow/
 TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl \
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
-TOP_FINAL_INPUTS     = $(TOP_WORK)/route.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/legalizer.tcl
+TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
 
 # $(call top_stage,stage,inputs,later stages,output,commands)
 # The commands run when the hash of the inputs differs from the stamp or the
@@ -80,26 +81,26 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check
 
 top-synth:
-	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),floorplan place cts route final,$(TOP_NETLIST), \
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),floorplan place cts route eco final,$(TOP_NETLIST), \
 	    $(TOP_ORFS) clean_synth clean_floorplan clean_place && \
 	    $(TOP_ORFS) do-yosys-canonicalize do-yosys)
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),place cts route final,$(TOP_RESULTS)/2_floorplan.odb, \
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),place cts route eco final,$(TOP_RESULTS)/2_floorplan.odb, \
 	    $(TOP_ORFS) clean_floorplan clean_place && \
 	    $(TOP_ORFS) do-1_synth do-floorplan)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_PLACE_INPUTS),cts route final,$(TOP_PLACED), \
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),cts route eco final,$(TOP_PLACED), \
 	    $(TOP_ORFS) clean_place && \
 	    $(TOP_ORFS) do-place && \
 	    $(TOP_OPENROAD) -log $(TOP_LOGS)/3_report_place.log flow/top/report_place.tcl >/dev/null)
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_CTS_INPUTS),route final,$(TOP_CTS), \
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),route eco final,$(TOP_CTS), \
 	    $(TOP_LATE_ORFS) clean_cts clean_route clean_finish && \
 	    $(TOP_LATE_ORFS) do-cts && \
 	    for corner in SS FF; do \
@@ -110,12 +111,19 @@ top-cts: top-place
 # grt_check.tcl stops the stage after global routing unless timing is
 # nearly met, so that detailed routing starts only from a sound database.
 top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),final,$(TOP_ROUTED), \
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),eco final,$(TOP_ROUTED), \
 	    $(TOP_LATE_ORFS) clean_route clean_finish && \
 	    $(TOP_LATE_ORFS) do-5_1_grt && \
 	    $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route
+# eco.tcl repairs slew and hold on extracted wires and routes what changed.
+# It reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),final,$(TOP_RESULTS)/5_eco.spef, \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run && \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run)
+
+top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
 	    $(TOP_LATE_ORFS) clean_finish && \
 	    $(TOP_LATE_ORFS) do-finish do-gds && \
