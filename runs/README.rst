@@ -9,8 +9,8 @@ Every run that decided something is listed below, with its record. Slacks
 are at SS with 5% derates and 28 ps of setup uncertainty, from the placed
 database with ideal clocks and estimated parasitics unless the record says
 otherwise. The top's overflow is from a global route of the placed band,
-and its cell area counts the band's own cells only. DRC count needs
-detailed routing, which no run has reached yet.
+and its cell area counts the band's own cells only. Figures at global
+route are read with both corners in one session.
 
 .. table:: Runs
 
@@ -24,4 +24,5 @@ detailed routing, which no run has reached yet.
    tile-route-1          tile, L=3  final     +1.0          0.0        +5.7 FF   0      3,526           tile-route-1.rst
    tile-signoff-1        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-1.rst
    top-route-1           top, L=3   grt       -1,920.7      -156,530   -45.0     0      n/a             top-route-1.rst
+   top-route-2           top, L=3   grt       -9.7          -28.3      +10.9     0      n/a             top-route-2.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
