@@ -120,19 +120,11 @@ verdict link 1 "$leaves leaf instances, 16 tile copies"
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# A flat layout's SPEF may name '|' as its divider, since its names hold '/'.
+# The reader takes each file's own divider from its header. The tile's
+# SPEF names '|' as its divider, since its names hold '/', and with the
+# session's divider set to '|' as well, not one of its nets was found.
 proc read_parasitics {file args} {
-    set divider /
-    set stream [open $file]
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-        if {[string match {\*D_NET*} $line]} break
-    }
-    close $stream
-    sta::set_path_divider $divider
-    set status [catch { read_spef {*}$args $file } message]
-    sta::set_path_divider /
-    if {$status} { give_up parasitics "$file: $message" }
+    if {[catch { read_spef {*}$args $file } message]} { give_up parasitics "$file: $message" }
 }
 
 proc read_all_parasitics {} {
