@@ -25,4 +25,6 @@ route are read with both corners in one session.
    tile-signoff-1        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-1.rst
    top-route-1           top, L=3   grt       -1,920.7      -156,530   -45.0     0      n/a             top-route-1.rst
    top-route-2           top, L=3   grt       -9.7          -28.3      +10.9     0      n/a             top-route-2.rst
+   top-route-2           top, L=3   final     -2.6          -2.6       -16.2     0      2,799           top-route-2.rst
+   top-signoff-1         top, L=3   sign-off  -2.6          -2.6       -16.2     0      2,799           top-signoff-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================

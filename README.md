@@ -9,14 +9,17 @@ trailer. The top, `tva`, holds eight SRAMs, the loader, sequencer, hub and
 streamer in a central band between two rows of eight hardened tiles,
 `tva_tile`, of three lanes each.
 
-![Placed top](runs/top-place.png)
+![Routed top](runs/top-route.png)
 
-The block is **not signed off**. The tile `tva_tile` is routed to GDS and
-its whole sign-off run gives SIGNOFF PASS (run tile-signoff-1, commit
-ec86b9f). The top is placed at full size with its scan chains and clock
-tree, and routes globally without overflow, but its timing on the routed
-wires is far off and detailed routing, GDS and its whole sign-off run are
-still open.
+The block is **not signed off**. Both levels are routed to GDS and have
+had a whole sign-off run. The tile `tva_tile` gives SIGNOFF PASS (run
+tile-signoff-1, commit ec86b9f). The top `tva` gives SIGNOFF FAIL on
+four items (run top-signoff-1, commit b33a9ab): setup 2.6 ps short on one
+path, hold up to 16.2 ps short on 17 paths, clock slew at 62 registers
+and signal slew at 57 pins. DRC, LVS, routing, IR drop, power, function
+and the tile's level check pass. An ECO stage that repairs the four is
+written and was running when these figures were taken. The RTL is frozen
+at commit bdd06fc.
 
 ## Targets and results
 
@@ -25,26 +28,29 @@ measured figure and the run and commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | `signoff --only bench`, 9f42b7e |
-| Bench runs | all pass | 11 of 11 | `signoff --only bench`, 9f42b7e |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, 9f42b7e |
-| Line and branch coverage | 90% | 99.89%, 99.53% | `signoff --only coverage`, 9f42b7e |
-| Tile setup slack at SS, placed | at least -47 ps | -0.2 ps | tile-place-2, 99f331c |
-| Top setup slack at SS, placed | at least -47 ps | +6.1 ps | top-place-2, e793a26 |
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-1, b33a9ab |
+| Bench runs | all pass | 12 of 12 | top-signoff-1, b33a9ab |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-1, b33a9ab |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-1, b33a9ab |
 | Tile synthesized cells | at most 81,000 | 24,029 | tile-place-2, 99f331c |
-| Block synthesized cells | about 447,000 | 398,119 | tile-place-2, top-place-2 |
-| Top die | about 2.3:1, channels of 10 um at most | 554.7 x 239.8 um (2.31:1), 9.72 um | top-place-2, e793a26 |
-| SLVT share (tile) | at most 25% | 6.7% | tile-place-2, 99f331c |
-| Tile utilization, aspect | 58%, 1:1.5 | 57.9%, 1:1.500 | tile-place-2, 99f331c |
-| Tile setup and hold, routed, SS and FF | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-route-1, aec2182 |
+| Cells of both levels | about 447,000 | 379,014 after layout | top-signoff-1, b33a9ab |
+| Top die | about 2.2:1, channels of 10 um at most | 554.7 x 250.6 um (2.21:1), 9.72 um | top-route-2, a0f4065 |
+| SLVT share | at most 25% | tile 13.9%, top 10.7% | tile-route-1, top-route-2 |
+| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | tile-route-1, aec2182 |
+| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-1, ec86b9f |
 | Tile clock latency from its pin | at most 200 ps | 128 to 165 ps at SS | tile-route-1, aec2182 |
-| Tile DRC, LVS, routing markers | none | none | tile-route-1, aec2182 |
-| Tile static IR drop | at most 1% | 0.44% (7.38 mW) | tile-route-1, aec2182 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-signoff-1, ec86b9f |
-| Top setup at SS after the clock tree | not negative | -3.1 ps (estimated wires) | top-route-1, 2b6731f |
-| Top setup at SS, global-route wires | not negative | -1,920.7 ps | top-route-1, 2b6731f |
-| Clock to tile pins | at most 360 ps | 470 to 506 ps at SS | top-route-1, 2b6731f |
-| Top period, hold, IR, DRC, LVS | sign-off | not run | |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-1, ec86b9f |
+| Top setup at SS, routed | not negative | -2.6 ps (1 endpoint) | top-signoff-1, b33a9ab |
+| Top hold, routed | not negative | -16.2 ps SS, -13.9 ps FF (17 endpoints) | top-signoff-1, b33a9ab |
+| Clock slew at registers | at most 60 ps | 126.5 ps at TT (62 registers) | top-signoff-1, b33a9ab |
+| Clock to tile pins | at most 360 ps | 318.3 to 372.1 ps at SS | top-route-2, f0af129 |
+| Port registers from their mean | at most 25 ps | 24.6 ps SS, 20.3 ps FF | top-route-2, f0af129 |
+| Top DRC, LVS, router markers | none | none | top-signoff-1, b33a9ab |
+| Top static IR drop | at most 2% | 1.28% | top-signoff-1, b33a9ab |
+| IR drop, both levels | at most 3% a rail | 0.74% VDD, 0.62% VSS | top-signoff-1, b33a9ab |
+| Flat setup and hold, both levels | not negative | -47.5 ps setup SS, -13.0 ps hold FF | top-signoff-1, 2f25a68 |
+| Insertion and skew, both levels | 595 ps and 100 ps | 580.3 ps and 97.8 ps | top-signoff-1, 2f25a68 |
+| Power, sustained workload | not budgeted | 174.3 mW, 162.0 mW of it in tiles and memories | top-signoff-1, b33a9ab |
 
 ## Layout of the repository
 
@@ -68,34 +74,44 @@ levels), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 ## Test command
 
 `make ci` runs the integration steps: the testbench, coverage and mutant
-analysis under `signoff`, the tile through placement, the early constraint checks of
-both levels and the floorplan and scan checks. `.ci/run` calls it.
+analysis under `signoff`, the tile through placement, the early constraint
+checks of both levels, the floorplan and scan checks, the scan shift
+simulation of the tile and the four-state reset check. `.ci/run` calls it.
 
-Other targets: `make tile-place`, `make tile-views`, `make top-place`,
-`make function`, `make early`, `make checks`. `make -k signoff` rebuilds
-both levels from the RTL, runs `signoff` on each and then the own checks
-across them. It has not yet run end to end, because the top's route check
-stops before detailed routing (run top-route-1).
+Other targets: `make tile-views`, `make top-route`, `make top-eco`,
+`make top-final`, `make scan-shift-top`, `make function`, `make early`,
+`make checks`. `make -k signoff` rebuilds both levels from the RTL to GDS,
+runs `signoff` on each, and then the own checks across them: scan shift
+of both levels, reset-X, the floorplan, scan and SLVT checks of both final
+databases, flat timing of both levels in both modes at SS and FF, and the
+IR sum. It has not been run end to end from a clean checkout. The runs in
+`runs/` were made stage by stage, as their records say.
 
 ## Closed and open
 
 Closed:
 
 - specification, interface description, design review record and
-  verification plan
+  verification plan; RTL frozen at bdd06fc
 - RTL of both levels at full size, with three lanes a tile
-- reference model and testbench, all runs passing, mutant and coverage bars
+- reference model and testbench, 12 runs passing, mutant and coverage bars
   met
-- tile and top through placement at full size, on the designed floorplan
-- tile clock tree, routing, GDS and a whole sign-off run with SIGNOFF PASS
+- tile: clock tree, routing, GDS and a whole sign-off run with SIGNOFF PASS
+- top: floorplan with a 60.48 um band, scan chains, clock tree with the
+  tiles balanced on the macro tree, routing, GDS and a whole sign-off run
+- own checks: floorplan, scan and SLVT of both levels, shift simulation of
+  every chain of both levels, reset-X, IR sum over both levels, flat
+  insertion, skew and port-register spread
 
 Open, listed in `signoff/pending`:
 
-- the top's timing on routed wires: the flow's post-route repair cannot
-  place its buffers (DPL-0036), so detailed routing was not started
-- the planned clock trunk and H-tree, and the 360 ps budget to the tile pins
-- the top's detailed routing, GDS and hand-off views, and its whole
-  sign-off run
-- a shift simulation of the top's own chains (the tile's pass)
-- flat timing and the IR sum over both levels, whose scripts are written
-  but have no routed top to read
+- the top's setup (2.6 ps), hold (16.2 ps), clock slew and signal slew
+  misses of run top-signoff-1; the ECO stage `top-eco` that repairs them
+  has not yet given a routed database, so no second sign-off run exists
+- flat timing of both levels: setup 47.5 ps short at SS on the segment
+  nodes' forward paths into the tiles, hold 13.0 ps short at FF, and 2,715
+  drivers without parasitics
+- the tile clock pins reach 372.1 ps against 360 ps, and the planned trunk
+  and H-tree are not built; the port registers meet their 25 ps only
+  narrowly, without mirror-image leaves
+- a clean rebuild of the whole block by `make -k signoff`
