@@ -135,22 +135,27 @@ for each mode and corner. Its limits are given below.
    ====================================================  ==================
 
 A run without parasitics has ideal clocks and wires, and its clock items
-are reported as not measurable and fail. On the placed databases (no clock
-tree yet) the run gave setup slack of +27.1 ps at SS and hold slack of
--20.1 ps at FF, from the loader's write data into the seed memory before any
-hold repair.
+are reported as not measurable and fail. On the routed top of run
+top-signoff-1 the clock items pass (insertion at most 580.3 ps, skew
+97.8 ps, port registers 24.6 ps from their mean), while setup misses by
+47.5 ps at SS and hold by 13.0 ps at FF, and 2,715 drivers have no
+parasitics. The setup miss lies on segment node 3's forward path into a
+tile, which the top's timing through the tile's views shows 45 ps better.
 
 The static IR drop is budgeted as 2% of the supply at the top and 1% in the
 tile. ``scripts/check_ir_sum.py`` adds, for each rail, the tile's worst drop
 to the top's drop at each tile copy, and holds the sum to 3% of the supply.
 It reads each level's whole sign-off run, and a missing report or figure
 fails the check. Where the top's voltage file is missing, the top's worst
-drop is used instead, which gives an upper bound. No whole run with IR
-exists yet, so the check was tried only on made-up reports.
+drop is used instead, which gives an upper bound. On run top-signoff-1
+the sum is 0.74% on VDD and 0.62% on VSS.
 
 5 Not covered
 =============
 
 The wrap of the event number at 4,096 is not reached by any run, because
 such a run would exceed the time budget. The scan shift mode is not
-simulated by this testbench.
+simulated by this testbench. The scan chains of both levels are flushed on
+their netlists by ``scripts/check_scan_shift.sh`` instead (tile: 8 chains,
+top: 16 chains), with the tile chains of the top not traced through the
+tiles.
