@@ -69,5 +69,8 @@ share of the drop on top of these.
 =======
 
 The hand-off views are the top's GDS, LEF, Liberty at SS and FF, netlist,
-SPEF and SDC, with the tile's views. They are not built yet, because
-neither level is routed.
+SPEF and SDC, with the tile's views. The tile's LEF and its Liberty at SS,
+TT and FF are written from the routed tile, one corner in each session and
+from an SDC without a driving cell. The top's GDS, netlist, SPEF and SDC
+are written by its final stage. Its own LEF and Liberty are not written
+yet.
