@@ -17,9 +17,11 @@ tile-signoff-1, commit ec86b9f). The top `tva` gives SIGNOFF FAIL on
 four items (run top-signoff-1, commit b33a9ab): setup 2.6 ps short on one
 path, hold up to 16.2 ps short on 17 paths, clock slew at 62 registers
 and signal slew at 57 pins. DRC, LVS, routing, IR drop, power, function
-and the tile's level check pass. An ECO stage that repairs the four is
-written and was running when these figures were taken. The RTL is frozen
-at commit bdd06fc.
+and the tile's level check pass. The own flat timing over both levels
+finds setup 47.5 ps short at SS and hold 13.0 ps short at FF. An ECO stage
+for the top's misses (`make top-eco`) is written, but its first run had
+not finished routing when these figures were taken. The RTL is frozen at
+commit bdd06fc.
 
 ## Targets and results
 
