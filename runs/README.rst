@@ -27,4 +27,5 @@ route are read with both corners in one session.
    top-route-2           top, L=3   grt       -9.7          -28.3      +10.9     0      n/a             top-route-2.rst
    top-route-2           top, L=3   final     -2.6          -2.6       -16.2     0      2,799           top-route-2.rst
    top-signoff-1         top, L=3   sign-off  -2.6          -2.6       -16.2     0      2,799           top-signoff-1.rst
+   top-eco-1             top, L=3   eco       -200.4        -12,764.6  -220.9    0      n/a             top-eco-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Top floorplan, clock tree and routing, run 2
-==========================================
+============================================
 
 1 Cause
 =======
@@ -35,16 +35,15 @@ after those rounds ranks the floorplans:
 
 .. table:: Global route estimate after placement
 
-   ==========================================  ===========  =================
-   Floorplan                                   Overflow     Worst area
-   ==========================================  ===========  =================
-   Run 1: gaps 3.456 um, cluster 99.8-177.0    1,897        x 100-120, H
-   Gaps 14.04 um, centred between nodes 0, 1   5,994        x 180-200, H
-   Pairs facing, cluster ending at 177.0       1,752        x 160-180, H
-   Gaps 14.04 um, ending 30.96 um west of      1,472        x 160-180, H
-   node 1 (x = 177.0)
-   The same with a band of 60.48 um           773          tile channels, V
-   ==========================================  ===========  =================
+   ==============================================  =========  =================
+   Floorplan                                       Overflow   Worst area
+   ==============================================  =========  =================
+   Run 1: gaps 3.456 um, cluster 99.8 to 177.0 um  1,897      x 100-120, H
+   Gaps 14.04 um, centred between nodes 0 and 1    5,994      x 180-200, H
+   Pairs facing, cluster ending at 177.0 um        1,752      x 160-180, H
+   Gaps 14.04 um, ending 30.96 um west of node 1   1,472      x 160-180, H
+   The same with a band of 60.48 um                773        tile channels, V
+   ==============================================  =========  =================
 
 Centred, the cluster reached the stretch in front of the hub, where about
 900 nets cross the band, and overflowed most. The gaps with rows took the
@@ -92,20 +91,20 @@ placement:
 
 .. table:: Clock arrivals after the tree at SS (ps)
 
-   ======================  =========================  =========================
-   Pins                    Tiles hung by the script   Tiles on the macro tree
-   ======================  =========================  =========================
-   Tile clock pins         417.8 to 556.4             383.7 to 413.2
-   Registers, mean         582.5                      539.6
-   Registers, spread       84.4                       49.4
-   Port registers, spread  29.4                       29.4
-   Setup after repair      -23.0                      +9.1
-   Hold at FF after repair +14.0                      +14.0
-   ======================  =========================  =========================
+   ========================  =========================  =========================
+   Pins                      Tiles hung by the script   Tiles on the macro tree
+   ========================  =========================  =========================
+   Tile clock pins           417.8 to 556.4             383.7 to 413.2
+   Registers, mean           582.5                      539.6
+   Registers, spread         84.4                       49.4
+   Port registers, spread    29.4                       29.4
+   Setup after repair        -23.0                      +9.1
+   Hold at FF after repair   +14.0                      +14.0
+   ========================  =========================  =========================
 
 The tiles' registers come at 383.7 + 134.5 to 413.2 + 157.3 ps, so on
 average within a few ps of the top's registers. The tile pins still arrive
-24 to 53 ps after the 360 ps that the specification allows, and the tree
+24 to 53 ps after the 360 ps that the specification allows at this stage, and the tree
 is the tree builder's, rooted at the band's west end, not the planned
 trunk and H-tree. The second way was kept. After the run, ``cts.tcl`` lost
 the list of tile pins that it no longer fills, with a comment that says

@@ -45,9 +45,9 @@ remove_fillers
 set before [net_footprints]
 global_route -start_incremental
 
-# The loader's descriptor registers hang on long leaves behind their clock
-# gates, whose slew reached 126 ps at TT against sign-off's 60 ps.
-repair_clock_nets -max_wire_length 60
+# repair_clock_nets is left out. On the routed top it put 79 buffers on 45
+# clock wires of every level of the tree, and the registers then spread
+# over 345 ps (run top-eco-1).
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup by sizing and threshold swaps only, so that no new net is made

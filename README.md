@@ -18,10 +18,11 @@ four items (run top-signoff-1, commit b33a9ab): setup 2.6 ps short on one
 path, hold up to 16.2 ps short on 17 paths, clock slew at 62 registers
 and signal slew at 57 pins. DRC, LVS, routing, IR drop, power, function
 and the tile's level check pass. The own flat timing over both levels
-finds setup 47.5 ps short at SS and hold 13.0 ps short at FF. An ECO stage
-for the top's misses (`make top-eco`) is written, but its first run had
-not finished routing when these figures were taken. The RTL is frozen at
-commit bdd06fc.
+finds setup 47.5 ps short at SS and hold 13.0 ps short at FF. The first
+run of an ECO stage for the top's misses (`make top-eco`) made the top
+worse (setup -200.4 ps), because its clock-net repair put buffers on
+every level of the tree (run top-eco-1). The stage no longer does that,
+and has not run since. The RTL is frozen at commit bdd06fc.
 
 ## Targets and results
 
@@ -108,8 +109,9 @@ Closed:
 Open, listed in `signoff/pending`:
 
 - the top's setup (2.6 ps), hold (16.2 ps), clock slew and signal slew
-  misses of run top-signoff-1; the ECO stage `top-eco` that repairs them
-  has not yet given a routed database, so no second sign-off run exists
+  misses of run top-signoff-1; the corrected ECO stage `top-eco` has not
+  run, and the loader's long gated clock leaves still need splitting, so
+  no second sign-off run exists
 - flat timing of both levels: setup 47.5 ps short at SS on the segment
   nodes' forward paths into the tiles, hold 13.0 ps short at FF, and 2,715
   drivers without parasitics
