@@ -29,3 +29,20 @@ route are read with both corners in one session.
    top-signoff-1         top, L=3   sign-off  -2.6          -2.6       -16.2     0      2,799           top-signoff-1.rst
    top-eco-1             top, L=3   eco       -200.4        -12,764.6  -220.9    0      n/a             top-eco-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
+
+2 Pictures
+==========
+
+The top's pictures are drawn by ``flow/top/image.tcl`` from a database
+at 0.1 um a pixel and scaled to 1,400 pixels wide with 48 colours by
+ImageMagick:
+
+.. code-block:: text
+
+   TOP_ODB=build/top/results/asap7/tva/base/5_route.odb TOP_IMAGE=full.png \
+       QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl
+   convert full.png -resize 1400x -colors 48 -strip runs/top-route.png
+
+``top-place.png`` is drawn the same way from ``3_place.odb`` and
+``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO.
+The tile's pictures come from ``flow/tile/image.py``.
