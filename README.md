@@ -72,7 +72,8 @@ measured figure and the run and commit that gave it.
 
 The project needs the installed `signoff` command (the sign-off of both
 levels), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog and KLayout.
+`read_slang`, Verilator, Icarus Verilog and KLayout, and ImageMagick to scale
+the layout pictures.
 
 ## Test command
 
