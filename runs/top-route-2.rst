@@ -159,8 +159,9 @@ The shift simulation of the top's 16 chains on the routed database passes
 5 Not done or not checked
 =========================
 
-* Four tile clock pins arrive after the 360 ps of the specification at SS
-  (up to 372.1 ps), and the tree is not the planned trunk and H-tree.
+* The latest tile clock pins arrive at SS up to 372.1 ps, after the 360 ps
+  of the specification. How many of the 16 do so was not counted, and the
+  tree is not the planned trunk and H-tree.
 * The port registers stay 24.6 ps from their mean at SS, just inside the
   specification's 25 ps, without mirror-image leaves.
 * The run's stages were taken from two scratch checkouts and moved into
