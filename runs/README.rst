@@ -46,3 +46,13 @@ ImageMagick:
 ``top-place.png`` is drawn the same way from ``3_place.odb`` and
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO.
 The tile's pictures come from ``flow/tile/image.py``.
+
+3 Rebuild of the tile
+=====================
+
+The tile was built again with ``make tile-views`` on a clean clone of
+commit c3ad42f, whose tile scripts include the later change to the scan
+stitching. Its netlist, DEF, LEF and Liberty views are identical to those
+of run tile-route-1, on which run tile-signoff-1 was made. Its SPEF
+differs only in the date line, and its GDS in 1,398 bytes, which were not
+compared further.
