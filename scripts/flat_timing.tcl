@@ -169,8 +169,57 @@ if {$extracted} {
     sta::redirect_string_begin
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} { set missing 0 }
-    verdict parasitics [expr {$missing == 0}] "$missing unannotated drivers"
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+        give_up parasitics "no count of unannotated drivers in report_parasitic_annotation"
+    }
+    # The drivers without parasitics are listed. The tree builder's dummy
+    # loads (clkload*) drive nothing, so they have no net to annotate; a
+    # driver counts as missing only if its net reaches a load.
+    set unannotated_report $work/unannotated_${mode}_${corner}.rpt
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set unannotated [sta::redirect_string_end]
+    set stream [open $unannotated_report w]
+    puts -nonewline $stream $unannotated
+    close $stream
+    set floating 0
+    set loaded {}
+    set partial {}
+    set counted {}
+    set section ""
+    foreach line [split $unannotated \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+            dict set counted $section $count
+            continue
+        }
+        if {[string trim $line] eq ""} continue
+        # A partly annotated driver's unannotated loads follow it, indented
+        # further: they are not drivers.
+        if {$section eq "partially unannotated" && [regexp {^  +\S} $line]} continue
+        if {$section eq "" || ![regexp {^ ?(\S+)$} $line -> name]} {
+            give_up parasitics "unread line in the annotation report: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { give_up parasitics "driver $name of the annotation report not found" }
+        if {$section eq "partially unannotated"} {
+            lappend partial $name
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+            incr floating
+        } else {
+            lappend loaded $name
+        }
+    }
+    if {![dict exists $counted unannotated] || [dict get $counted unannotated] != $floating + [llength $loaded]} {
+        give_up parasitics "the annotation report's count and list of unannotated drivers differ"
+    }
+    if {[dict exists $counted "partially unannotated"] && [dict get $counted "partially unannotated"] != [llength $partial]} {
+        give_up parasitics "the annotation report's count and list of partially unannotated drivers differ"
+    }
+    verdict parasitics [expr {[llength $loaded] == 0 && [llength $partial] == 0}] \
+        "[llength $loaded] unannotated drivers with loads [lrange $loaded 0 2], [llength $partial] partly annotated [lrange $partial 0 2], $floating without a load (list in $unannotated_report)"
 } else {
     puts "NOTE  no parasitics and no clock tree: wires and clocks are ideal"
 }
@@ -185,6 +234,28 @@ set hold_tns    [total_negative_slack -min]
 
 verdict setup/$tag [expr {$setup_slack >= 0}] [format "worst %.1f ps, TNS %.1f ps" $setup_slack $setup_tns]
 verdict hold/$tag  [expr {$hold_slack >= 0}]  [format "worst %.1f ps, TNS %.1f ps" $hold_slack $hold_tns]
+
+# -----------------------------------------------------------------------------
+# Slew over both levels
+# -----------------------------------------------------------------------------
+# The tile's views carry no slew limit at the tile's pins, so the top's
+# timing never sees the slew that a top net hands to the tile's input cells.
+# Here every cell pin of both levels is held to its Liberty limit.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_misses 0
+set slew_worst ""
+foreach line [split $slew_text \n] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+        if {$slew_misses == 0} { set slew_worst [format "%s %.1f ps (at most %.1f)" $pin $slew $limit] }
+        incr slew_misses
+    } elseif {[string match *VIOLATED* $line]} {
+        give_up slew "unread line in the slew report: $line"
+    }
+}
+verdict slew/$tag [expr {$slew_misses == 0}] \
+    [expr {$slew_misses ? "$slew_misses pins over, worst $slew_worst" : "no pin over its limit"}]
 
 set paths_report $work/paths_${mode}_${corner}.rpt
 sta::redirect_file_begin $paths_report

@@ -1,11 +1,12 @@
 # =============================================================================
 # eco.tcl
-# Hold and slew repair on the routed top
+# Clock leaf, tile input, slew, setup and hold repair on the routed top
 # =============================================================================
 
 # Runs through the flow's run target between routing and the final stage.
 # It reads the routed and filled database with extracted parasitics at
-# both corners, repairs slew and hold there, and routes only what changed.
+# both corners, cuts long clock leaves, buffers tile inputs with a slow
+# edge, repairs slew, setup and hold there, and routes only what changed.
 # The result replaces 5_route.odb, and 5_3_fillcell.odb stays as the router
 # left it, so the stage can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -48,6 +49,187 @@ global_route -start_incremental
 # repair_clock_nets is left out. On the routed top it put 79 buffers on 45
 # clock wires of every level of the tree, and the registers then spread
 # over 345 ps (run top-eco-1).
+
+# -----------------------------------------------------------------------------
+# Long clock leaves
+# -----------------------------------------------------------------------------
+# The specification's clock slew limit is 60 ps at the registers' clock pins.
+# The gated leaves of the loader's descriptor registers, and a few leaves of
+# the register tree, stretch along the band, so their clock pins see up to
+# 130 ps of slew against the specification's 60 ps. The slew there is the
+# wire's, so it is nearly the same at SS and TT. Each such leaf is cut into
+# groups of sinks no wider than 25 um, and each group beyond the first gets
+# a copy of the leaf buffer, fed from the same net. The registers keep
+# their depth in the tree.
+set clock_leaf_slew  55.0
+set clock_group_span [expr {25 * [[ord::get_db_block] getDefUnits]}]
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The estimator is set up from placement once and the extracted parasitics
+# are then read again over it, so that the nets changed below can be
+# estimated one at a time. Clock wires are estimated on M5, as in cts.tcl.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set long_leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_leaf_slew} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set long_leaves [$net getName] $net
+}
+
+set clones 0
+set clock_nets_changed {}
+dict for {name net} $long_leaves {
+    set driver ""
+    set sinks {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros $iterm
+        } else {
+            lappend sinks [list [lindex [inst_center [$iterm getInst]] 0] $iterm]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "Clock leaf $name: driver is no buffer, left as it is"
+        continue
+    }
+    # Groups along x, each no wider than the span
+    set groups {}
+    set group {}
+    set start 0
+    foreach sink [lsort -integer -index 0 $sinks] {
+        lassign $sink x iterm
+        if {[llength $group] > 0 && $x - $start > $clock_group_span} {
+            lappend groups $group
+            set group {}
+        }
+        if {[llength $group] == 0} {
+            set start $x
+        }
+        lappend group $iterm
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    # A memory's clock pin, hung on the nearest leaf in post_cts.tcl, has a
+    # copy of its own: its load at the edge of the macro slowed the leaf.
+    foreach iterm $macros {
+        lappend groups [list $iterm]
+    }
+    puts "Clock leaf $name: [llength $sinks] cells and [llength $macros] memories in [llength $groups] groups"
+
+    set feed [[$driver findITerm A] getNet]
+    lappend clock_nets_changed [$feed getName] $name
+    set index 0
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [inst_center [$iterm getInst]] x y
+            }
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        if {$index == 0} {
+            set buffer $driver
+        } else {
+            incr clones
+            set buffer [odb::dbInst_create [ord::get_db_block] [$driver getMaster] eco_clock_clone_$clones]
+            set leaf [odb::dbNet_create [ord::get_db_block] eco_clock_leaf_$clones]
+            $leaf setSigType CLOCK
+            lappend clock_nets_changed [$leaf getName]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $leaf
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+        }
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock leaves cut: [dict size $long_leaves], leaf buffer copies: $clones"
+
+# The extracted parasitics of the changed clock nets no longer fit them: the
+# new nets have none and the old ones still reach the moved sinks. They are
+# estimated from placement until the stage is routed and extracted again.
+foreach name [lsort -unique $clock_nets_changed] {
+    est::estimate_parasitic_net [get_nets $name]
+}
+set worst 0.0
+foreach name [lsort -unique $clock_nets_changed] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+}
+puts [format "Worst clock pin slew on the changed clock nets, estimated: %.1f ps" $worst]
+
+# -----------------------------------------------------------------------------
+# Tile inputs
+# -----------------------------------------------------------------------------
+# The tile's timing view has scalar checks, written with no input slew, and
+# its pins carry no slew limit, so neither the flow's repair nor the
+# sign-off slew check sees the slew at a tile's input pin. On the routed top
+# the nets that run along the band to several tiles reached 660 ps there,
+# and flat timing found a path into a tile 45 ps worse than its view. Each
+# tile input over 150 ps at SS gets a buffer beside the pin, outside the
+# tile; repair_design below then sees a cell's input at the far end of the
+# long wire and repairs it.
+set tile_input_slew 150.0
+set tile_groups [dict create]
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ne "tva_tile"} continue
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $tile_input_slew} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend tile_groups [list [get_full_name $inst] [get_full_name $net]] $pin
+    }
+}
+set tile_buffers 0
+set units [[ord::get_db_block] getDefUnits]
+dict for {key pins} $tile_groups {
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    set tile_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    # The tiles' pins face the band: step 2 um out of the tile
+    if {abs([$pin_box yMin] - [$tile_box yMin]) < abs([$pin_box yMax] - [$tile_box yMax])} {
+        set y [expr {[$tile_box yMin] / double($units) - 2.0}]
+    } else {
+        set y [expr {[$tile_box yMax] / double($units) + 2.0}]
+    }
+    incr tile_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_tile_input_$tile_buffers -net_name eco_tile_input_net_$tile_buffers
+}
+puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup by sizing and threshold swaps only, so that no new net is made
