@@ -11,6 +11,10 @@ include flow/top/top.mk
 
 SIGNOFF_OUT = build/signoff
 
+# Cores for each whole sign-off run, so that a run beside the flow's own
+# stages does not take the whole machine.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift scan-shift-top reset-x \
         signoff signoff-tile signoff-top check-final flat-timing ir-sum
 
@@ -69,12 +73,12 @@ reset-x: tile-place top-synth
 signoff: signoff-tile signoff-top scan-shift scan-shift-top reset-x check-final flat-timing ir-sum
 
 signoff-tile: tile-views
-	signoff run signoff/tva_tile.toml --out $(SIGNOFF_OUT)/tva_tile
+	signoff run signoff/tva_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tva_tile
 
 # The IR feed points follow the final grid, so they are written again first.
 signoff-top: signoff-tile top-final
 	openroad -python -no_splash -exit scripts/power_sources.py $(TOP_FINAL) --toml signoff/tva.toml
-	signoff run signoff/tva.toml --out $(SIGNOFF_OUT)/tva
+	signoff run signoff/tva.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tva
 
 # Floorplan, scan and SLVT targets on both final databases
 check-final: signoff-top

@@ -129,13 +129,34 @@ for each mode and corner. Its limits are given below.
    Item                                                  Limit
    ====================================================  ==================
    Setup and hold slack, func and shift at SS and FF     not negative
+   Slew at every cell pin of both levels                 its Liberty limit
+   Drivers with loads and without parasitics             none
    Clock insertion delay, all registers of both levels   at most 595 ps
    Clock skew, all registers of both levels              at most 100 ps
    Port registers' arrival from their mean               within 25 ps
    ====================================================  ==================
 
 A run without parasitics has ideal clocks and wires, and its clock items
-are reported as not measurable and fail. On the routed top of run
+are reported as not measurable and fail.
+
+The tile's views carry no slew limit at the tile's pins, and their checks
+are scalar, written with no slew at the pins. Neither the top's repair nor
+its sign-off slew check therefore sees the edge that a top net hands to a
+tile, and only the flat run holds the tile's input cells to their limit.
+Drivers that the annotation report lists without parasitics count only
+where their net reaches a load: the tree builder's dummy loads
+(``clkload*``) drive nothing. A line of either report that the script
+cannot read stops the run as a failure.
+
+These two items were first run on the routed top before its ECO stage
+(database ``5_3_fillcell.odb`` of run top-route-2, the router's own
+extraction, func at SS). The slew item failed with 565 pins over their
+limit, the worst 663.6 ps at the input of a tile's hold buffer, behind a
+top net that runs along the band to four tiles. The parasitics item
+failed on one partly annotated driver, the trunk buffer, whose instance
+and net bore the same name in that database (``flow/top/final_rc.tcl``
+renames the instance before the final files are written). The other
+2,715 listed drivers were dummy loads. On the routed top of run
 top-signoff-1 the clock items pass (insertion at most 580.3 ps, skew
 97.8 ps, port registers 24.6 ps from their mean), while setup misses by
 47.5 ps at SS and hold by 13.0 ps at FF, and 2,715 drivers have no

@@ -3,15 +3,25 @@
 # Clock leaf, tile input, slew, setup and hold repair on the routed top
 # =============================================================================
 
-# Runs through the flow's run target between routing and the final stage.
-# It reads the routed and filled database with extracted parasitics at
-# both corners, cuts long clock leaves, buffers tile inputs with a slow
-# edge, repairs slew, setup and hold there, and routes only what changed.
-# The result replaces 5_route.odb, and 5_3_fillcell.odb stays as the router
-# left it, so the stage can run again.
+# Runs through the flow's run target between routing and the final stage,
+# in two passes on the routed and filled database:
+#   1. structure: long clock leaves are cut and slow tile inputs buffered,
+#      and what changed is routed and extracted again;
+#   2. repair: slew, setup and hold are repaired on those extracted wires,
+#      and what changed is routed again.
+# The first pass comes first because the extracted parasitics of a net
+# whose pins change no longer fit it, and clock arrivals on estimated wires
+# would steer the hold repair. The result replaces 5_route.odb, and
+# 5_3_fillcell.odb stays as the router left it, so the stage can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] legalizer.tcl]
+
+# Trunk buffer name, as in extract.tcl
+set trunk [[ord::get_db_block] findInst clk_trunk]
+if {$trunk ne "NULL"} {
+    $trunk rename clk_trunk_buffer
+}
 
 set spef $::env(RESULTS_DIR)/5_eco.spef
 set ::clock_tree_built 1
@@ -41,7 +51,52 @@ proc net_footprints {} {
     return $footprints
 }
 
-# Repair
+# Nets whose pins were added, removed, resized or moved lose their wires,
+# so that detailed routing takes them up again from the new guides.
+proc route_changed {before pass} {
+    set rerouted 0
+    dict for {name pins} [net_footprints] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [[ord::get_db_block] findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "Pass $pass, nets to route again: $rerouted"
+    global_route -end_incremental
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${pass}_drc.rpt -verbose 1 {*}$route_args
+}
+
+# Worst slew at the registers' clock pins and at the tiles' inputs
+proc report_edges {} {
+    set clock_worst 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $clock_worst} { set clock_worst $slew }
+    }
+    set tile_worst 0.0
+    foreach inst [get_cells -hierarchical *] {
+        if {[get_property $inst ref_name] ne "tva_tile"} continue
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $tile_worst} { set tile_worst $slew }
+        }
+    }
+    puts [format "Worst slew: %.1f ps at a register clock pin, %.1f ps at a tile input" $clock_worst $tile_worst]
+}
+report_edges
+
+# =============================================================================
+# Pass 1: structure
+# =============================================================================
 remove_fillers
 set before [net_footprints]
 global_route -start_incremental
@@ -69,17 +124,6 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The estimator is set up from placement once and the extracted parasitics
-# are then read again over it, so that the nets changed below can be
-# estimated one at a time. Clock wires are estimated on M5, as in cts.tcl.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 set long_leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
@@ -89,7 +133,6 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 set clones 0
-set clock_nets_changed {}
 dict for {name net} $long_leaves {
     set driver ""
     set sinks {}
@@ -133,7 +176,6 @@ dict for {name net} $long_leaves {
     puts "Clock leaf $name: [llength $sinks] cells and [llength $macros] memories in [llength $groups] groups"
 
     set feed [[$driver findITerm A] getNet]
-    lappend clock_nets_changed [$feed getName] $name
     set index 0
     foreach group $groups {
         set sx 0
@@ -158,7 +200,6 @@ dict for {name net} $long_leaves {
             set buffer [odb::dbInst_create [ord::get_db_block] [$driver getMaster] eco_clock_clone_$clones]
             set leaf [odb::dbNet_create [ord::get_db_block] eco_clock_leaf_$clones]
             $leaf setSigType CLOCK
-            lappend clock_nets_changed [$leaf getName]
             [$buffer findITerm A] connect $feed
             [$buffer findITerm Y] connect $leaf
             foreach iterm $group {
@@ -173,21 +214,6 @@ dict for {name net} $long_leaves {
 }
 puts "Clock leaves cut: [dict size $long_leaves], leaf buffer copies: $clones"
 
-# The extracted parasitics of the changed clock nets no longer fit them: the
-# new nets have none and the old ones still reach the moved sinks. They are
-# estimated from placement until the stage is routed and extracted again.
-foreach name [lsort -unique $clock_nets_changed] {
-    est::estimate_parasitic_net [get_nets $name]
-}
-set worst 0.0
-foreach name [lsort -unique $clock_nets_changed] {
-    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} { set worst $slew }
-    }
-}
-puts [format "Worst clock pin slew on the changed clock nets, estimated: %.1f ps" $worst]
-
 # -----------------------------------------------------------------------------
 # Tile inputs
 # -----------------------------------------------------------------------------
@@ -197,8 +223,8 @@ puts [format "Worst clock pin slew on the changed clock nets, estimated: %.1f ps
 # the nets that run along the band to several tiles reached 660 ps there,
 # and flat timing found a path into a tile 45 ps worse than its view. Each
 # tile input over 150 ps at SS gets a buffer beside the pin, outside the
-# tile; repair_design below then sees a cell's input at the far end of the
-# long wire and repairs it.
+# tile; repair_design in pass 2 then sees a cell's input at the far end of
+# the long wire and repairs it.
 set tile_input_slew 150.0
 set tile_groups [dict create]
 foreach inst [get_cells -hierarchical *] {
@@ -230,36 +256,42 @@ dict for {key pins} $tile_groups {
 }
 puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
 
+detailed_placement
+route_changed $before structure
+
+# The changed database is extracted in a session of its own, since
+# extract_parasitics drops the router's patches from the database that it
+# runs on, and read back for the repair.
+set structure $::env(RESULTS_DIR)/5_5_eco_structure
+write_db $structure.odb
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec env ECO_EXTRACT_DB=$structure.odb ECO_EXTRACT_SPEF=$structure.spef \
+    $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner $structure.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+report_edges
+
+# =============================================================================
+# Pass 2: repair
+# =============================================================================
+set before [net_footprints]
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup by sizing and threshold swaps only, so that no new net is made
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
+route_changed $before repair
 
-# Nets whose pins were added, removed, resized or moved lose their wires,
-# so that detailed routing takes them up again from the new guides.
-set after [net_footprints]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "Nets to route again: $rerouted"
-global_route -end_incremental
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
