@@ -283,6 +283,11 @@ set before [net_footprints]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# Setup into the tiles keeps 15 ps more, in this session only: the tile's
+# views were written with sharp edges at its pins, and flat timing over
+# both levels sees a tile's input and clock pins with the top's slower ones.
+set_clock_uncertainty -setup 15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
+
 # Setup by sizing and threshold swaps only, so that no new net is made
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap
