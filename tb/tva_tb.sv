@@ -731,6 +731,8 @@ module tva_tb;
     // Run: sizes
     // ------------------------------------------------------------------------
     task automatic run_sizes();
+        int first_trailer;
+        int phase_cycles;
         max_cycles = 30000;
         gap_percent   = 5;
         ready_percent = 80;
@@ -761,6 +763,33 @@ module tva_tb;
         add_physics(1, 1, TRACKS_FIRST);
         send_event();
         wait_idle();
+
+        // Back-to-back events with seeds and no tracks, timed
+        gap_percent   = 0;
+        ready_percent = 100;
+        first_trailer = trailer_cycles.size();
+        for (int e = 0; e < 3; e++) begin
+            add_physics(0, SLOTS, SEEDS_FIRST);
+            send_event();
+        end
+        wait_idle();
+        if (trailer_cycles.size() - first_trailer != 3)
+            fail($sformatf("%0d trailers from the three events without tracks", trailer_cycles.size() - first_trailer));
+
+        // START raises no busy, so a pass without tracks ends on the
+        // 16-cycle window, as the seed load does.
+        phase_cycles = (SLOTS + 2) + 17          // seed load
+                     + 3 * (1 + 1 + 17)          // annealing passes
+                     + 3 * (1 + 74)              // vertex updates
+                     + (2 * SLOTS + 1) + 20      // assignment pass, readout alone
+                     + 3;                        // hand-over
+        for (int i = first_trailer + 1; i < trailer_cycles.size(); i++) begin
+            $display("event without tracks: trailer %0d cycles after the previous one, phases add up to %0d",
+                     trailer_cycles[i] - trailer_cycles[i - 1], phase_cycles);
+            if (trailer_cycles[i] - trailer_cycles[i - 1] > phase_cycles)
+                fail($sformatf("%0d cycles between trailers of events without tracks, over the %0d that their phases add up to",
+                               trailer_cycles[i] - trailer_cycles[i - 1], phase_cycles));
+        end
     endtask
 
     // ------------------------------------------------------------------------
