@@ -48,7 +48,10 @@ review findings are given in the design review record.
      - none
    * - ``test=sizes``
      - Events of 0, 1, 20, 512 and 513 tracks and of 0, 32 x ``LANES`` and
-       more seeds, with the readout held open in short events.
+       more seeds, with the readout held open in short events. Three
+       back-to-back events with every slot seeded and no tracks close the
+       run, and their trailer interval is held to the phase total of 613
+       cycles.
      - R5, R7
    * - ``test=extremes``
      - Full-scale z and t, inverse uncertainty 0 and 255, chi-square and
@@ -110,6 +113,78 @@ default state arm is never taken, because its state register holds only
 the eleven defined codes. The tile's comparison of the unused fourth lane
 candidate is never true at three lanes, because that candidate carries the
 largest key.
+
+The tile has its own analysis (``signoff run signoff/tva_tile.toml --only
+mutants``), which runs this testbench with the mutated tile in all sixteen
+places. Its results are given below.
+
+.. table:: Mutant analysis of the tile
+
+   ==================  ===========  ==============  =========
+   Commit              All modules  Control logic   Survivors
+   ==================  ===========  ==============  =========
+   9ea7c2a             28 of 30     17 of 20        5
+   9fa429c             29 of 30     17 of 20        4
+   ==================  ===========  ==============  =========
+
+The bars are 26 of 30 and 14 of 20. At 9ea7c2a one survivor made START
+count as an annealing word, so that a tile raised ``ret_busy`` for 17
+cycles after START. Inside a pass with tracks that busy is hidden by the
+tracks' own, so only a pass without tracks lasts longer. The sizes run now
+times back-to-back events without tracks. They take 610 cycles against the
+phase total of 613, and 634 with the mutant.
+
+The four survivors below change no output of the top. They are not
+equivalent at the tile's own ports, because each of them changes a tile
+output under some sequence of tile inputs that the band never sends. The
+tool's proof takes those inputs as free and therefore cannot replace them.
+
+.. list-table:: Surviving mutants of the tile
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - Clock of the t register of lane 1, slot A, inverted in its clock
+       gate
+     - The register loads at the falling edge of the cycle in which its gate
+       is enabled, with the value that it would load at the next rising
+       edge, so only its readers at that rising edge could differ. Its
+       readers are the lane's difference register, loaded by a track word,
+       and the readout register, loaded by a readout beat. It is written by
+       CLEAR, by SEED and by the vertex write at update count 32. Seeds,
+       tracks, updates and readout beats are issued in separate phases, and
+       each phase ends only when the pipeline is empty and no tile is busy
+       (specification, section 4.1). The write at count 32 lies inside the
+       update's busy time, so no read falls in a cycle with a write.
+   * - Reset of the tile's readout request register lost
+     - At the first reset edge the register takes the segment node's request
+       instead of 0, so ``ret_rd`` can hold a beat for one more cycle
+       while ``ret_rd_valid`` is held low. This happens while the reset is
+       still low. The segment node's readout valid and the hub's readout return
+       take the reset at the same edge as the tile, and the hub never
+       samples that beat. After the reset the register follows its input,
+       which the segment node has cleared.
+   * - Saturation flag of lane 1's divider loaded at the 15 steps of a
+       division instead of at its first cycle
+     - The quotient is read only at the first count of the next division,
+       after all 15 steps. The accumulator and the weight sum cannot change
+       within a division, for the reason given for the divider flags above,
+       so the overflow compare gives the same result at every step as at
+       the first cycle. After a reset in an update, the next UPDATE starts
+       its count at 0 again.
+   * - Reset of the tile's track tokens lost
+     - The tokens shift during reset instead of clearing. The input valid
+       register is cleared at the first reset edge, so only words already
+       in flight remain, and after a reset of four cycles the last of them
+       leaves as a stray ``ret_valid`` within two cycles of the tile
+       leaving reset. A probe of the reset run showed it in all four tiles
+       of segment node 0. The hub takes the stray word while the sequencer is
+       idle. It advances the read pointer of the track ring and sends a
+       normalizer that no tile accumulates, because the annealing tokens
+       are still cleared. The sequencer restarts both ring pointers with
+       ``pass_start`` before every pass, and no event can reach its first
+       pass in the few cycles that the stray word takes to pass the hub.
 
 4 Flat timing and IR sum
 ========================
