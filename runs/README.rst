@@ -29,6 +29,7 @@ route are read with both corners in one session.
    top-signoff-1         top, L=3   sign-off  -2.6          -2.6       -16.2     0      2,799           top-signoff-1.rst
    top-eco-1             top, L=3   eco       -200.4        -12,764.6  -220.9    0      n/a             top-eco-1.rst
    tile-signoff-2        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-2.rst
+   top-eco-2             top, L=3   eco       -478.6        -57,345.6  -10.0 FF  0      n/a             top-eco-2.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

@@ -17,6 +17,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] legalizer.tcl]
 
+# The flow's stages set the cells left out of repair in their own scripts,
+# and load_design does not. Without them the repair of run top-eco-2 put
+# HB1xp67 hold buffers on wires of 300 um, with 700 ps edges.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Trunk buffer name, as in extract.tcl
 set trunk [[ord::get_db_block] findInst clk_trunk]
 if {$trunk ne "NULL"} {
