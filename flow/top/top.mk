@@ -61,7 +61,8 @@ TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
 TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/legalizer.tcl
-TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
+TOP_TIMING_INPUTS    = $(TOP_WORK)/eco.sha flow/top/extract.tcl flow/top/eco_timing.tcl flow/top/legalizer.tcl
+TOP_FINAL_INPUTS     = $(TOP_WORK)/eco_timing.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
 
 # $(call top_stage,stage,inputs,later stages,output,commands)
 # The commands run when the hash of the inputs differs from the stamp or the
@@ -81,7 +82,7 @@ endef
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-timing top-final top-check
 
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),floorplan place cts route eco final,$(TOP_NETLIST), \
@@ -119,11 +120,18 @@ top-route: top-cts
 # eco.tcl repairs slew and hold on extracted wires and routes what changed.
 # It reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),final,$(TOP_RESULTS)/5_eco.spef, \
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),eco_timing final,$(TOP_RESULTS)/5_eco.spef, \
 	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run && \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run)
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco.odb)
 
-top-final: top-eco
+# eco_timing.tcl repairs setup and hold once more on the extracted ECO. It
+# reads the ECO's result from 5_5_eco.odb, so it can run again.
+top-eco-timing: top-eco
+	$(call top_stage,eco_timing,$(TOP_TIMING_INPUTS),final,$(TOP_RESULTS)/5_5_eco.spef, \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing run)
+
+top-final: top-eco-timing
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
 	    $(TOP_LATE_ORFS) clean_finish && \
 	    $(TOP_LATE_ORFS) do-finish do-gds && \
