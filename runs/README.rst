@@ -30,6 +30,9 @@ route are read with both corners in one session.
    top-eco-1             top, L=3   eco       -200.4        -12,764.6  -220.9    0      n/a             top-eco-1.rst
    tile-signoff-2        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-2.rst
    top-eco-2             top, L=3   eco       -478.6        -57,345.6  -10.0 FF  0      n/a             top-eco-2.rst
+   top-eco-3             top, L=3   eco       -67.9         -507.8     -8.2 FF   0      n/a             top-eco-3.rst
+   top-eco-4             top, L=3   eco       -20.2         -78.7      +1.7 FF   0      n/a             top-eco-4.rst
+   top-clock-1           top, L=3   route     +0.3          0.0        -19.5     0      n/a             top-clock-1.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
