@@ -4,21 +4,24 @@
 # =============================================================================
 
 # Reads the ECO stage's result, kept as 5_5_eco.odb, and writes 5_route.odb
-# again. The ECO's own repair saw the nets that it made without wires, so
-# its buffers and its setup figure were judged on ideal wires (run
-# top-eco-3). This pass sees every net extracted and repairs by sizing,
-# threshold swaps and hold buffers.
+# again. A repair sees the nets that it makes without wires, so its new
+# buffers and its setup figure are judged on ideal wires (runs top-eco-3
+# and top-eco-4). Each round here starts from a fully extracted database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco.odb 5_route.sdc
 source [file join [file dirname [info script]] legalizer.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Extraction in a session of its own, as in eco.tcl
+proc extract_to {database spef} {
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef \
+        $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+        [file join $::eco_script_dir extract.tcl] >@ stdout 2>@ stderr
+}
+set ::eco_script_dir [file dirname [info script]]
 set eco $::env(RESULTS_DIR)/5_5_eco
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-exec env ECO_EXTRACT_DB=$eco.odb ECO_EXTRACT_SPEF=$eco.spef \
-    $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+extract_to $eco.odb $eco.spef
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -46,42 +49,59 @@ proc net_footprints {} {
     return $footprints
 }
 
-# Repair
-remove_fillers
-set before [net_footprints]
-global_route -start_incremental
-
-# Setup by sizing and threshold swaps only, so that no new net is judged
-# without wires. The tile clock pins keep the ECO's 15 ps of setup
+# One round of repair on extracted wires
+# Sizing, threshold swaps and hold buffers, then the changed nets are
+# routed again. The tile clock pins keep the ECO's 15 ps of setup
 # uncertainty.
-repair_design -slew_margin 10 -cap_margin 10
-set_clock_uncertainty -setup 15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+proc repair_round {name with_design} {
+    set before [net_footprints]
+    global_route -start_incremental
+    if {$with_design} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    set_clock_uncertainty -setup 15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
+    repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning -skip_pin_swap
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    detailed_placement
+
+    set rerouted 0
+    dict for {net_name pins} [net_footprints] {
+        if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "Timing round $name, nets to route again: $rerouted"
+    global_route -end_incremental
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_timing_${name}_drc.rpt -verbose 1 {*}$route_args
+}
+
+# First round with slew repair, whose new nets have no wires yet, and a
+# second one on those nets extracted, by sizing alone
+remove_fillers
+repair_round 1 1
+
+set round $::env(RESULTS_DIR)/5_6_eco_timing_1
+write_db $round.odb
+extract_to $round.odb $round.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $round.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-detailed_placement
-
-# Changed nets routed again
-set rerouted 0
-dict for {name pins} [net_footprints] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "Timing pass, nets to route again: $rerouted"
-global_route -end_incremental
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_timing_drc.rpt -verbose 1 {*}$route_args
+report_check_types -max_slew -max_capacitance -violators
+repair_round 2 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect
