@@ -73,7 +73,7 @@ The findings and their fixes are listed below.
      - Upright memories give 2.27:1.
      - high
      - Superseded by S1. The memories stay upright and the die is about 2.2:1.
-     - ``scripts/check_floorplan_top.py`` in ``make signoff``: 2.214:1 (run top-route-2)
+     - ``scripts/check_floorplan_top.py`` in ``make signoff``: 2.214:1 (runs top-route-2 and top-signoff-2)
    * - R9
      - Cell ceilings against the size check
      - 1.5 x 27,000 read as a tile ceiling.
@@ -85,13 +85,13 @@ The findings and their fixes are listed below.
      - About 650 um from the pin to a tile clock pin gives 560 to 615 ps against 595 ps.
      - medium
      - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7.
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 580.3 ps and 97.8 ps (run top-signoff-1)
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 573.8 ps at SS and 97.6 ps at FF (run top-signoff-2)
    * - R11
      - Port registers at the two die ends against their mean
      - Registers at 545 and 645 ps meet the skew budget but lie 50 ps from their mean.
      - medium
      - Port registers on mirror-image leaves within 25 ps of their mean.
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 24.6 ps at SS, 20.3 ps at FF, without mirror-image leaves (run top-signoff-1)
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 29.8 ps at SS and 25.5 ps at FF, over the limit, without mirror-image leaves (run top-signoff-2)
    * - S1
      - Turned SRAMs cannot be made
      - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.

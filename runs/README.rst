@@ -33,6 +33,7 @@ route are read with both corners in one session.
    top-eco-3             top, L=3   eco       -67.9         -507.8     -8.2 FF   0      n/a             top-eco-3.rst
    top-eco-4             top, L=3   eco       -20.2         -78.7      +1.7 FF   0      n/a             top-eco-4.rst
    top-clock-1           top, L=3   route     +0.3          0.0        -19.5     0      n/a             top-clock-1.rst
+   top-signoff-2         top, L=3   sign-off  -20.2         -78.7      +1.7 FF   0      3,001           top-signoff-2.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -48,8 +49,9 @@ ImageMagick:
        QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl
    convert full.png -resize 1400x -colors 48 -strip runs/top-route.png
 
-``top-place.png`` is drawn the same way from ``3_place.odb`` and
-``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO.
+``top-place.png`` is drawn the same way from ``3_place.odb``,
+``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
+and ``top-eco.png`` from ``6_final.odb`` of run top-eco-4.
 The tile's pictures come from ``flow/tile/image.py``.
 
 3 Rebuild of the tile

@@ -79,5 +79,31 @@ gate-level simulation and the tile's level check.
 3 Own checks
 ============
 
-The project's own checks of ``make signoff`` on this database are given
-in the run table's notes below when they have run.
+The project's own checks of ``make signoff`` ran on the same database:
+
+.. table:: Own checks on the database of run top-eco-4
+
+   ========================================  ======================================  =======
+   Check                                     Result                                  Verdict
+   ========================================  ======================================  =======
+   Scan shift of the top's 16 chains         every pattern back, longest 192 flops   pass
+   Floorplan, scan and SLVT of both levels   top SLVT 10.0%                          pass
+   IR sum over both levels                   0.74% VDD, 0.62% VSS                    pass
+   Flat setup, func, SS                      -31.2 ps, TNS -222.0 ps                 fail
+   Flat hold, func and shift, FF             -0.1 ps, one endpoint in a tile         fail
+   Flat slew, both modes, SS and FF          no pin over its limit                   pass
+   Flat parasitics                           every driver with loads annotated       pass
+   Flat insertion, SS                        416.7 to 573.8 ps (595 ps)              pass
+   Flat skew, SS and FF                      91.9 ps and 97.6 ps (100 ps)            pass
+   Port registers from their mean            29.8 ps SS, 25.5 ps FF (25 ps)          fail
+   ========================================  ======================================  =======
+
+The flat setup misses lie on the same normalizer paths into the tiles as
+the top's own, 11 ps worse than the top's figure, which reads the tile's
+view at its pins. The flat hold miss is inside tile 3 of segment
+node 3, from ``fwd_temp_q[0]`` to ``temp_difference[0]``, where the
+capture flop's clock comes 49 ps after the launch flop's at FF. The tile's
+own sign-off, with a sharp edge at its clock pin, finds no hold miss in
+the tile (worst +5.7 ps at FF). The worst port register is ``u_skid_buffer.data_q[47]``. Its
+register was not moved to a mirror-image leaf, and none of the port
+registers are.
