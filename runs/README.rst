@@ -34,6 +34,7 @@ route are read with both corners in one session.
    top-eco-4             top, L=3   eco       -20.2         -78.7      +1.7 FF   0      n/a             top-eco-4.rst
    top-clock-1           top, L=3   route     +0.3          0.0        -19.5     0      n/a             top-clock-1.rst
    top-signoff-2         top, L=3   sign-off  -20.2         -78.7      +1.7 FF   0      3,001           top-signoff-2.rst
+   top-eco-5             top, L=3   eco       -5.8          -14.3      +0.7 FF   0      n/a             top-eco-5.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

@@ -101,9 +101,10 @@ ECO was then corrected twice and run again (runs top-eco-2 to top-eco-4).
 An edit of `flow/top/top.mk` removed the top's stage stamps in that
 build, so the timing pass and the final stage of run top-eco-4 ran by
 their flow commands, and `make` would now build the top again from its
-floorplan. The timing pass in two rounds (commit 41e8f4c) has not yet
-given a signed-off database, and `make -k signoff` has not run in one
-piece.
+floorplan. The timing pass in two rounds (commit 41e8f4c) brought setup to
+-5.8 ps at SS on three endpoints, in a folder of its own (run top-eco-5),
+but its database has had neither the final stage nor a sign-off run, and
+`make -k signoff` has not run in one piece.
 
 ## Closed and open
 
@@ -128,7 +129,8 @@ Open, listed in `signoff/pending`:
 
 - the top's setup, 20.2 ps short at SS on eight normalizer paths from the
   segment nodes into their tiles (run top-signoff-2); the flat run finds
-  them 31.2 ps short
+  them 31.2 ps short, and the timing pass in two rounds leaves 5.8 ps on
+  three of them (run top-eco-5)
 - the record of the main figures, whose cell area grew by 7% in the ECO
 - flat hold 0.1 ps short at FF inside one tile, whose two registers see
   49 ps of clock skew there; the tile's own sign-off, with a sharp edge at
