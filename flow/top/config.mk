@@ -102,6 +102,9 @@ export POST_TAPCELL_TCL   = flow/top/blockages.tcl
 
 export PDN_TCL            = flow/top/pdn.tcl
 export MAX_ROUTING_LAYER  = M7
+# The trunk and H-tree run on M6 and M7, as the plan gives them: M6 has
+# 12 ohm/um against 19 on M5, and the clock estimate follows (cts.tcl).
+export MIN_CLK_ROUTING_LAYER = M6
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -131,9 +134,10 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {60 30}
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# SLVT BUFx12 with clock wires estimated on M5, as in the tile. The memories
-# and tiles leave the tree before it is built and join the register tree
-# after it (cts.tcl, post_cts.tcl).
+# SLVT BUFx12 with clock wires estimated on M6. The memories and tiles leave
+# the tree before it is built; the memories join the register tree after
+# it, and the tiles a placed trunk and H-tree (cts.tcl, post_cts.tcl,
+# tile_clock.tcl).
 #
 # The tree builder's obstruction avoidance moved branch buffers off the
 # memories to the die edge above the north tiles, 95 um from any row, so it

@@ -6,10 +6,10 @@
 # Legalizer reach of the placement for the stock step
 source [file join [file dirname [info script]] legalizer.tcl]
 
-# Clock wires on M5
-# The platform estimates clock wires at 51 ohm/um, and the tree is routed on
-# M4 to M6, where M5 (19 ohm/um) is nearer the truth.
-set_wire_rc -clock -layer M5
+# Clock wires on M6
+# The platform estimates clock wires at 51 ohm/um. The clock is routed from
+# M6 upwards (MIN_CLK_ROUTING_LAYER), and M6 has 12 ohm/um.
+set_wire_rc -clock -layer M6
 
 # Clock gates in SLVT, four times the drive
 # Synthesis maps every gate to ICGx1 in RVT, which the resizer may not touch.
@@ -25,21 +25,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock gates swapped to ICGx4 SLVT: $swapped"
 
-# Memory clock pins off the tree
+# Memory and tile clock pins off the tree
 # The tree builder puts macros on a macro tree of its own, which it balances
-# against the register tree by the clock tree path of each macro's view.
-# The tiles stay on it: their registers then come within a few ps of the
-# top's on average. The memories have no such path and would be clocked
-# well before the registers that they talk to, so their pins are
-# disconnected here and joined to the register tree in post_cts.tcl.
+# against the register tree by delay cells at the register tree's root, and
+# it reached the tiles by unbalanced branches. The memories have no clock
+# tree path in their views and would be clocked well before the registers
+# that they talk to. So both leave the tree here: the memories join the
+# register tree's leaves, and the tiles an H-tree of their own, in
+# post_cts.tcl (tile_clock.tcl).
 set ::top_memory_clock_pins {}
+set tiles_off 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeram* $master]} {
         lappend ::top_memory_clock_pins $inst
         [$inst findITerm clk] disconnect
+    } elseif {$master eq "tva_tile"} {
+        [$inst findITerm clk] disconnect
+        incr tiles_off
     }
 }
 puts "Memory clock pins taken off the tree: [llength $::top_memory_clock_pins]"
+puts "Tile clock pins taken off the tree: $tiles_off"
 
 # Trunk buffer at the band's west end
 # The clock pin lies at the south-west corner, about 90 um below the nearest
@@ -61,7 +68,11 @@ foreach iterm $sinks {
 [$trunk findITerm A] connect $root
 [$trunk findITerm Y] connect $trunk_net
 
-set level [[$block findBTerm rst_n] getBBox]
-$trunk setLocation [expr {[[$block getCoreArea] xMin] + 5 * [$block getDefUnits]}] [$level yMin]
+# On the band's lowest row, the nearest to the pin
+set lowest 1e18
+foreach row [$block getRows] {
+    set lowest [expr {min($lowest, [[$row getBBox] yMin])}]
+}
+$trunk setLocation [expr {[[$block getCoreArea] xMin] + 5 * [$block getDefUnits]}] $lowest
 $trunk setPlacementStatus PLACED
 puts "Clock trunk buffer at [$trunk getLocation] drives [llength $sinks] sinks"

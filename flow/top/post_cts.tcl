@@ -1,6 +1,6 @@
 # =============================================================================
 # post_cts.tcl
-# Memories on the register tree, port budgets, repair
+# Memories on the register tree, tiles on their H-tree, port budgets, repair
 # =============================================================================
 
 # Memory clock pins
@@ -46,6 +46,9 @@ foreach memory $::top_memory_clock_pins {
     $pin connect $best
     puts [format "Memory %s on %s, %.1f um from its registers" [$memory getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
+
+# Tiles on their H-tree, register tree delayed to match
+source [file join [file dirname [info script]] tile_clock.tcl]
 
 # Port budgets
 # Runs as POST_CTS_TCL with SKIP_CTS_REPAIR_TIMING set. The port delays of

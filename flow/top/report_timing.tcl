@@ -23,7 +23,7 @@ if {$extracted} {
     read_spef $spef
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
 }
 

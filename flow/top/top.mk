@@ -57,7 +57,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.sha $(TOP_TILE_VIEWS) flow/top/floorpla
 TOP_PLACE_INPUTS     = $(TOP_WORK)/floorplan.sha flow/top/global_place.tcl flow/top/segment_place.tcl \
                        flow/common/scan_stitch.tcl flow/top/place_repair.tcl \
                        flow/top/report_place.tcl flow/common/liberty.tcl
-TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl \
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl \
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
 TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/legalizer.tcl

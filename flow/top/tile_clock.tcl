@@ -1,0 +1,297 @@
+# =============================================================================
+# tile_clock.tcl
+# Trunk and H-tree to the tiles' clock pins, register tree delayed to match
+# =============================================================================
+# Sourced by post_cts.tcl, once the tree builder has built the register tree
+# below the trunk buffer (cts.tcl) and with the tiles' clock pins taken off
+# it. The plan's clock structure (architecture, section 8): a placed trunk
+# along the band from its west end to the hub, and an H-tree in the band to
+# the four segment nodes and then the eight tile columns, with a leaf buffer
+# beside each tile's clock pin.
+#
+#   clk_trunk_buffer -> trunk 1 -> trunk 2 -> hub
+#   hub -> west and east repeaters -> quarter points (1/4, 3/4)
+#   quarter point -> two segment nodes (1/8, 3/8 or 5/8, 7/8)
+#   segment node -> a leaf buffer beside each of its four tiles' clock pins
+#
+# The tree builder balanced the tiles as macros against the registers, by
+# delay cells at the register tree's root, and reached the tile pins by
+# unbalanced branches (299.5 to 361.3 ps in run top-clock-1). Here the tiles
+# hang on the H-tree, and the register tree gets a chain of buffers at its
+# root, as long as it takes for the top's registers to meet the tiles'
+# registers on average: tile clock pin mean plus the tile's own latency,
+# the midpoint of its view's min and max clock tree path.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# -----------------------------------------------------------------------------
+# Geometry
+# -----------------------------------------------------------------------------
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tva_tile"} { lappend tiles $inst }
+}
+if {[llength $tiles] != 16} {
+    error "tile_clock: expected 16 tiles, found [llength $tiles]"
+}
+
+# Band: between the south row's top edge and the north row's bottom edge
+set band_low  {}
+set band_high {}
+set columns   {}
+foreach tile $tiles {
+    set box [$tile getBBox]
+    if {[$tile getOrient] eq "MX"} {
+        lappend band_high [$box yMin]
+    } else {
+        lappend band_low [$box yMax]
+    }
+    lassign [[$tile findITerm clk] getAvgXY] found x y
+    dict lappend columns $x $tile
+}
+set band_middle [expr {([tcl::mathfunc::max {*}$band_low] + [tcl::mathfunc::min {*}$band_high]) / 2}]
+set column_xs [lsort -integer [dict keys $columns]]
+if {[llength $column_xs] != 8} {
+    error "tile_clock: expected 8 tile columns, found [llength $column_xs]"
+}
+
+# Keep-outs: the memories with the rows' halo around them, 2 um by 4.5 um
+# (MACRO_ROWS_HALO_X and _Y of the floorplan, which this stage is not given)
+set ::tile_clock_keep_outs {}
+set halo_x [expr {round(2.0 * $dbu)}]
+set halo_y [expr {round(4.5 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend ::tile_clock_keep_outs [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                            [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+
+# A point inside a keep-out moves to the nearest of its four edges
+proc tile_clock_site {x y} {
+    set margin [expr {round(0.6 * [[ord::get_db_block] getDefUnits])}]
+    foreach box $::tile_clock_keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] \
+                            [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+                            [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
+                            [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+            return [list $x $y]
+        }
+    }
+    return [list $x $y]
+}
+
+# -----------------------------------------------------------------------------
+# Buffers
+# -----------------------------------------------------------------------------
+set trunk_master  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+# A placed buffer that drives a new clock net, fed from the given net
+proc tile_clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    lassign [tile_clock_site $x $y] x y
+    set inst [odb::dbInst_create $block $master $name]
+    set net  [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    # The cell's origin is its lower left corner: centre it on the point
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+set trunk_root [$block findNet clk_trunk]
+if {$trunk_root eq "NULL"} {
+    error "tile_clock: net clk_trunk not found"
+}
+set register_roots {}
+foreach iterm [$trunk_root getITerms] {
+    if {![$iterm isOutputSignal]} { lappend register_roots $iterm }
+}
+puts "Register tree roots on clk_trunk: [llength $register_roots]"
+
+# Trunk from the band's west end to the hub, in three equal steps
+set hub_x   [expr {([lindex $column_xs 3] + [lindex $column_xs 4]) / 2}]
+set start_x [lindex [[$block findInst clk_trunk_buffer] getLocation] 0]
+set net $trunk_root
+foreach step {1 2} {
+    set x [expr {round($start_x + ($hub_x - $start_x) * $step / 3.0)}]
+    set net [tile_clock_buffer clk_tile_trunk_$step $trunk_master $x $band_middle $net]
+}
+set hub [tile_clock_buffer clk_tile_hub $trunk_master $hub_x $band_middle $net]
+
+# Hub to the quarter points, with a repeater halfway
+set segment_xs {}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+    lappend segment_xs [expr {([lindex $column_xs [lindex $pair 0]] + [lindex $column_xs [lindex $pair 1]]) / 2}]
+}
+foreach side {west east} quarter [list [expr {([lindex $segment_xs 0] + [lindex $segment_xs 1]) / 2}] \
+                                       [expr {([lindex $segment_xs 2] + [lindex $segment_xs 3]) / 2}]] \
+                           segments {{0 1} {2 3}} {
+    set x [expr {($hub_x + $quarter) / 2}]
+    set net [tile_clock_buffer clk_tile_${side}_repeater $trunk_master $x $band_middle $hub]
+    set quarter_net [tile_clock_buffer clk_tile_${side}_quarter $trunk_master $quarter $band_middle $net]
+    foreach segment $segments {
+        set segment_x [lindex $segment_xs $segment]
+        set segment_net [tile_clock_buffer clk_tile_segment_$segment $trunk_master $segment_x $band_middle $quarter_net]
+        # A leaf buffer beside each tile's clock pin, in the strip of rows
+        # between the tile and the memories
+        foreach column [list [expr {2 * $segment}] [expr {2 * $segment + 1}]] {
+            set column_x [lindex $column_xs $column]
+            foreach tile [dict get $columns $column_x] {
+                set north [expr {[$tile getOrient] eq "MX"}]
+                lassign [[$tile findITerm clk] getAvgXY] found pin_x pin_y
+                set leaf_y [expr {$pin_y + ($north ? -1 : 1) * round(2.0 * $dbu)}]
+                set leaf_net [tile_clock_buffer clk_tile_leaf_${column}_[expr {$north ? "north" : "south"}] \
+                    $leaf_master $pin_x $leaf_y $segment_net]
+                [$tile findITerm clk] connect $leaf_net
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_tile_* [$inst getName]]} {
+        puts [format "  %-28s %-24s at %7.2f %7.2f" [$inst getName] [[$inst getMaster] getName] \
+            [expr {[lindex [$inst getLocation] 0] / double($dbu)}] [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+# Midway between early and late arrival of the rising edge, in ps, at the
+# slow corner alone: the flow loads both, and a path's tag names its corner.
+proc tile_clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set found ""
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {![regexp {\(clock (prop|ideal)\)} $tag] || [lsearch -exact $tag slow] < 0} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+                set found $time
+            }
+        }
+        $paths finish
+        if {$found eq ""} { return "" }
+        lappend times $found
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc tile_clock_mean {pins} {
+    set sum 0.0
+    set count 0
+    set low 1e18
+    set high -1e18
+    foreach pin $pins {
+        set time [tile_clock_arrival $pin]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+    }
+    if {$count == 0} {
+        error "tile_clock: no clock arrival on [llength $pins] pins"
+    }
+    return [list [expr {$sum / $count}] $low $high $count]
+}
+
+# The tile's own latency from its slow view's clock tree paths (rise)
+proc tile_clock_internal {} {
+    set file $::env(TOP_TILE_SLOW_LIB)
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        # The dot stands for the table's opening brace
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text all time]} {
+            error "tile_clock: no $kind in $file"
+        }
+        lappend times $time
+    }
+    return $times
+}
+
+lassign [tile_clock_internal] internal_min internal_max
+set internal [expr {($internal_min + $internal_max) / 2.0}]
+
+set ::tile_clock_tile_pins     [get_pins -of_objects [get_cells -filter "ref_name == tva_tile"] -filter "name == clk"]
+set ::tile_clock_register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+
+proc tile_clock_measure {} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    sta::worst_slack_cmd max
+    return [list [tile_clock_mean $::tile_clock_tile_pins] [tile_clock_mean $::tile_clock_register_pins]]
+}
+
+# -----------------------------------------------------------------------------
+# Register tree delay
+# -----------------------------------------------------------------------------
+# Buffers go one at a time between clk_trunk and the register tree's roots,
+# beside the trunk buffer, until the top's registers reach the target or
+# would pass it by more than half a buffer.
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+lassign [[$block findInst clk_trunk_buffer] getLocation] chain_x chain_y
+set chain 0
+set last_short ""
+while {1} {
+    lassign [tile_clock_measure] tiles_now registers_now
+    set target [expr {[lindex $tiles_now 0] + $internal}]
+    set short  [expr {$target - [lindex $registers_now 0]}]
+    puts [format "Register tree delay %d: tile pins mean %.1f (%.1f to %.1f), registers mean %.1f (%.1f to %.1f), target %.1f, short %.1f ps" \
+        $chain [lindex $tiles_now 0] [lindex $tiles_now 1] [lindex $tiles_now 2] \
+        [lindex $registers_now 0] [lindex $registers_now 1] [lindex $registers_now 2] $target $short]
+    if {$chain > 0 && $short < 0 && -$short > ($last_short - $short) / 2} {
+        # One too many: the last buffer comes out again
+        set last    [$block findInst clk_register_delay_$chain]
+        set in_net  [[$last findITerm A] getNet]
+        set out_net [[$last findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $out_net
+        foreach iterm $loads {
+            $iterm connect $in_net
+        }
+        incr chain -1
+        lassign [tile_clock_measure] tiles_now registers_now
+        puts [format "Register tree delay %d: registers mean %.1f, target %.1f ps" $chain [lindex $registers_now 0] $target]
+        break
+    }
+    if {$short <= 0 || $chain >= 12} break
+    set last_short $short
+    incr chain
+    # The new buffer goes between the chain's end and the roots
+    set inst [odb::dbInst_create $block $chain_master clk_register_delay_$chain]
+    set net  [odb::dbNet_create $block clk_register_delay_${chain}_net]
+    $net setSigType CLOCK
+    set feed [expr {$chain == 1 ? $trunk_root : [$block findNet clk_register_delay_[expr {$chain - 1}]_net]}]
+    foreach iterm $register_roots {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation $chain_x [expr {$chain_y + $chain * round(0.27 * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+puts "Register tree delay: $chain buffers"
