@@ -209,10 +209,20 @@ for each mode and corner. Its limits are given below.
    Clock insertion delay, all registers of both levels   at most 595 ps
    Clock skew, all registers of both levels              at most 100 ps
    Port registers' arrival from their mean               within 25 ps
+   Clock arrival at each tile's clock pin                at most 360 ps
    ====================================================  ==================
 
 A run without parasitics has ideal clocks and wires, and its clock items
 are reported as not measurable and fail.
+
+A tile's clock pin has no arrival of its own in the flat netlist, so the
+tile clock pin item reads, for each of the sixteen tiles, the earliest
+midpoint of early and late arrival at the cells on the tile's clock net.
+That figure also counts the tile's own wire from its pin to those cells,
+so it can only read later than the pin. Fewer than sixteen tiles with an
+arrival fail the item. It was first run on the routed top of run
+top-signoff-2, whose tree builder's tree the top's report put at 321.8 to
+370.0 ps at SS, and it failed there with 321.5 to 369.9 ps.
 
 The tile's views carry no slew limit at the tile's pins, and their checks
 are scalar, written with no slew at the pins. Neither the top's repair nor

@@ -6,7 +6,7 @@
 # Run with: scripts/check_flat_timing.sh [--corner SS|FF] [--mode func|shift]
 #           [--top-netlist V] [--top-spef SPEF|none] [--tile-netlist V]
 #           [--tile-spef SPEF|none] [--insertion PS] [--skew PS]
-#           [--port-spread PS] [--work DIR]
+#           [--port-spread PS] [--tile-pin PS] [--work DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,6 +21,7 @@ tile_spef=""
 insertion=595
 skew=100
 port_spread=25
+tile_pin=360
 work=$root/build/flat/run
 
 fail() {
@@ -40,6 +41,7 @@ while [ $# -gt 0 ]; do
         --insertion)    insertion=$2 ;;
         --skew)         skew=$2 ;;
         --port-spread)  port_spread=$2 ;;
+        --tile-pin)     tile_pin=$2 ;;
         --work)         work=$2 ;;
         *)              fail "unknown option $1" ;;
     esac
@@ -71,6 +73,7 @@ export FLAT_TILE_SPEF=${tile_spef:+$(realpath -m "$tile_spef")}
 export FLAT_INSERTION_PS=$insertion
 export FLAT_SKEW_PS=$skew
 export FLAT_PORT_SPREAD_PS=$port_spread
+export FLAT_TILE_PIN_PS=$tile_pin
 export FLAT_WORK=$(realpath -m "$work")
 
 log=$FLAT_WORK/flat_${mode}_${corner}.log

@@ -33,6 +33,7 @@ set root          $::env(FLAT_ROOT)
 set insertion_limit   $::env(FLAT_INSERTION_PS)
 set skew_limit        $::env(FLAT_SKEW_PS)
 set port_spread_limit $::env(FLAT_PORT_SPREAD_PS)
+set tile_pin_limit    $::env(FLAT_TILE_PIN_PS)
 set tag "$mode/$corner"
 
 # -----------------------------------------------------------------------------
@@ -341,10 +342,12 @@ if {!$extracted} {
     verdict insertion/$tag   0 $reason
     verdict skew/$tag        0 $reason
     verdict port_spread/$tag 0 "$reason ([dict size $port_registers] port registers)"
+    verdict tile_pins/$tag   0 $reason
 } elseif {$registers == 0} {
     verdict insertion/$tag   0 "not measurable: no register has a clock arrival"
     verdict skew/$tag        0 "not measurable: no register has a clock arrival"
     verdict port_spread/$tag 0 "not measurable: no register has a clock arrival"
+    verdict tile_pins/$tag   0 "not measurable: no register has a clock arrival"
 } else {
     set earliest [lsort -real [dict values [dict map {name times} $clocks { lindex $times 0 }]]]
     set latest   [lsort -real [dict values [dict map {name times} $clocks { lindex $times 1 }]]]
@@ -373,6 +376,34 @@ if {!$extracted} {
         verdict port_spread/$tag [expr {$spread <= $port_spread_limit}] \
             [format "%.1f ps from the mean of %.1f ps over %d registers, at %s (at most %g)" \
                  $spread $mean [dict size $port_registers] $worst $port_spread_limit]
+    }
+
+    # Tile clock pins: the budget from the clk port to any tile's clock pin.
+    # A tile's pin has no arrival of its own in a flat netlist, so each tile
+    # is read at the cells on its clock net, the earliest of them, whose
+    # arrival also counts the tile's own wire from its pin.
+    set tile_pins {}
+    foreach net [get_nets -quiet {g_segment[*].g_tile[*].u_tile/clk}] {
+        set first ""
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin is_hierarchical]} continue
+            set vertex [lindex [$pin vertices] 0]
+            set early [clock_arrival $vertex rise min]
+            set late  [clock_arrival $vertex rise max]
+            if {$early eq "" || $late eq ""} continue
+            set middle [expr {($early + $late) / 2.0}]
+            if {$first eq "" || $middle < $first} { set first $middle }
+        }
+        if {$first ne ""} { lappend tile_pins [list [get_full_name $net] $first] }
+    }
+    if {[llength $tile_pins] != 16} {
+        verdict tile_pins/$tag 0 "not measurable: [llength $tile_pins] of 16 tile clock nets with an arrival"
+    } else {
+        set sorted [lsort -real -index 1 $tile_pins]
+        lassign [lindex $sorted end] latest_net latest
+        verdict tile_pins/$tag [expr {$latest <= $tile_pin_limit}] \
+            [format "%.1f to %.1f ps at the first cells of the 16 tile clock nets, latest %s (at most %g)" \
+                 [lindex $sorted 0 1] $latest $latest_net $tile_pin_limit]
     }
 
     if {[llength $memory_arrivals]} {
