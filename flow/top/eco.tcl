@@ -290,8 +290,12 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Setup into the tiles keeps 15 ps more, in this session only: the tile's
 # views were written with sharp edges at its pins, and flat timing over
-# both levels sees a tile's input and clock pins with the top's slower ones.
-set_clock_uncertainty -setup 15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
+# both levels sees a tile's input and clock pins with the top's slower ones
+# (11 ps worse in run top-signoff-2). A pin's uncertainty replaces the
+# clock's 28 ps of the SDC rather than adding to it, so the pins get 43 ps.
+# Set to 15 ps before, 13 ps less than the clock's, it made this repair and
+# the timing pass see the tile inputs 13 ps too well (run top-eco-5).
+set_clock_uncertainty -setup 43 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
 
 # Setup by sizing and threshold swaps only, so that no new net is made
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \

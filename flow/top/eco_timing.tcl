@@ -51,15 +51,16 @@ proc net_footprints {} {
 
 # One round of repair on extracted wires
 # Sizing, threshold swaps and hold buffers, then the changed nets are
-# routed again. The tile clock pins keep the ECO's 15 ps of setup
-# uncertainty.
+# routed again. The tile clock pins keep the ECO's setup uncertainty, the
+# clock's 28 ps and 15 ps more, 43 ps in all, since a pin's uncertainty
+# replaces the clock's.
 proc repair_round {name with_design} {
     set before [net_footprints]
     global_route -start_incremental
     if {$with_design} {
         repair_design -slew_margin 10 -cap_margin 10
     }
-    set_clock_uncertainty -setup 15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
+    set_clock_uncertainty -setup 43 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
     repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
         -skip_gate_cloning -skip_pin_swap
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
