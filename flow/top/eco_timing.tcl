@@ -7,8 +7,21 @@
 # again. A repair sees the nets that it makes without wires, so its new
 # buffers and its setup figure are judged on ideal wires (runs top-eco-3
 # and top-eco-4). Each round here starts from a fully extracted database.
+#
+# Rounds 1 and 2 run with both corners loaded. The SDC's port delays count
+# from the mean clock arrival, which such a session takes from one corner,
+# so hold from and to the ports is judged there against the slow corner's
+# arrivals: the final report of run top-eco-6 missed hold by 17.8 ps at FF
+# on three scan inputs into tiles that the session had seen as met. A third
+# round therefore runs this script again in a session of its own with the
+# fast corner alone (ECO_HOLD_ROUND set, CORNERS = fast), repairs hold
+# there, and fills and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco.odb 5_route.sdc
+if {[info exists ::env(ECO_HOLD_ROUND)]} {
+    load_design 5_6_eco_timing_2.odb 5_route.sdc
+} else {
+    load_design 5_5_eco.odb 5_route.sdc
+}
 source [file join [file dirname [info script]] legalizer.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -20,18 +33,6 @@ proc extract_to {database spef} {
         [file join $::eco_script_dir extract.tcl] >@ stdout 2>@ stderr
 }
 set ::eco_script_dir [file dirname [info script]]
-set eco $::env(RESULTS_DIR)/5_5_eco
-extract_to $eco.odb $eco.spef
-
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
 
 # Footprint of every net before the repair
 proc net_footprints {} {
@@ -66,8 +67,12 @@ proc repair_round {name with_design} {
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    detailed_placement
+    route_changed $name $before
+}
 
+# The changed nets lose their wires and are routed again
+proc route_changed {name before} {
+    detailed_placement
     set rerouted 0
     dict for {net_name pins} [net_footprints] {
         if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} continue
@@ -88,6 +93,48 @@ proc repair_round {name with_design} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_timing_${name}_drc.rpt -verbose 1 {*}$route_args
 }
 
+# Third round: hold at the fast corner alone, then fill and write
+if {[info exists ::env(ECO_HOLD_ROUND)]} {
+    set round $::env(RESULTS_DIR)/5_6_eco_timing_2
+    read_spef $round.spef
+    set ::clock_tree_built 1
+    source $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $round.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+    # A margin of 4 ps takes the paths that miss and leaves those that
+    # meet, since the slow corner's setup is not loaded here. The three
+    # scan inputs of run top-eco-6 had 294 ps of setup slack at SS.
+    set before [net_footprints]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    route_changed 3 $before
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+set eco $::env(RESULTS_DIR)/5_5_eco
+extract_to $eco.odb $eco.spef
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
 # First round with slew repair, whose new nets have no wires yet, and a
 # second one on those nets extracted, by sizing alone
 remove_fillers
@@ -104,8 +151,11 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 repair_round 2 0
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Third round in a session of its own at the fast corner
+set round $::env(RESULTS_DIR)/5_6_eco_timing_2
+write_db $round.odb
+extract_to $round.odb $round.spef
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec env ECO_HOLD_ROUND=1 CORNERS=fast \
+    $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join $::eco_script_dir eco_timing.tcl] >@ stdout 2>@ stderr
