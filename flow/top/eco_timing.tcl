@@ -14,8 +14,8 @@
 # arrivals: the final report of run top-eco-6 missed hold by 17.8 ps at FF
 # on three scan inputs into tiles that the session had seen as met. A third
 # round therefore runs this script again in a session of its own with the
-# fast corner alone (ECO_HOLD_ROUND set, CORNERS = fast), repairs hold
-# there, and fills and writes the result.
+# fast corner alone (ECO_HOLD_ROUND set, CORNERS = fast), buffers the
+# endpoints that still miss hold there, and fills and writes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[info exists ::env(ECO_HOLD_ROUND)]} {
     load_design 5_6_eco_timing_2.odb 5_route.sdc
@@ -105,12 +105,30 @@ if {[info exists ::env(ECO_HOLD_ROUND)]} {
     report_worst_slack -min -digits 1
     report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
-    # A margin of 4 ps takes the paths that miss and leaves those that
-    # meet, since the slow corner's setup is not loaded here. The three
-    # scan inputs of run top-eco-6 had 294 ps of setup slack at SS.
+    # Each endpoint under 4 ps of hold slack gets a chain of RVT BUFx2 at
+    # its pin, one for each 10 ps short (11 to 12 ps each at FF on short
+    # wires). repair_timing -hold found the three scan inputs of run
+    # top-eco-6 and put in no buffer. The slow corner's setup is not loaded
+    # here: those three paths had 294 ps of setup slack at SS.
     set before [net_footprints]
     global_route -start_incremental
-    repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+    set margin 4.0
+    set per_buffer 10.0
+    set inserted 0
+    set short_paths [find_timing_paths -path_delay min -slack_max $margin \
+                         -group_path_count 1000 -endpoint_path_count 1]
+    foreach path $short_paths {
+        set pin   [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set count [expr {int(ceil(($margin - $slack) / $per_buffer))}]
+        puts [format "Hold at FF: %s %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -buffer_name eco_hold_fast -net_name eco_hold_fast_net
+            incr inserted
+        }
+    }
+    puts "Hold buffers at FF: $inserted"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     route_changed 3 $before
