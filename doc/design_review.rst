@@ -84,14 +84,14 @@ The findings and their fixes are listed below.
      - Insertion delay without margin
      - About 650 um from the pin to a tile clock pin gives 560 to 615 ps against 595 ps.
      - medium
-     - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7.
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 573.8 ps at SS and 97.6 ps at FF (run top-signoff-2)
+     - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7. Built as a placed trunk and H-tree with a leaf buffer at each tile clock pin (``flow/top/tile_clock.tcl``).
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: insertion at most 556.6 ps at SS, within 595 ps; skew 102.9 ps and tile clock pins up to 364.7 ps at SS, both over their limits, with the placed trunk and H-tree (run top-eco-7)
    * - R11
      - Port registers at the two die ends against their mean
      - Registers at 545 and 645 ps meet the skew budget but lie 50 ps from their mean.
      - medium
      - Port registers on mirror-image leaves within 25 ps of their mean.
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 29.8 ps at SS and 25.5 ps at FF, over the limit, without mirror-image leaves (run top-signoff-2)
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 21.4 ps at SS and 16.7 ps at FF, without mirror-image leaves (run top-eco-7); sign-off's port skew 39.9 ps against 47.05 ps (run top-signoff-3)
    * - S1
      - Turned SRAMs cannot be made
      - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.

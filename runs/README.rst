@@ -35,6 +35,13 @@ route are read with both corners in one session.
    top-clock-1           top, L=3   route     +0.3          0.0        -19.5     0      n/a             top-clock-1.rst
    top-signoff-2         top, L=3   sign-off  -20.2         -78.7      +1.7 FF   0      3,001           top-signoff-2.rst
    top-eco-5             top, L=3   eco       -5.8          -14.3      +0.7 FF   0      n/a             top-eco-5.rst
+   top-clock-2           top, L=3   cts       +2.8          0.0        +14.4 FF  n/a    n/a             top-clock-2.rst
+   top-clock-3           top, L=3   grt       n/a           n/a        n/a       n/a    n/a             top-clock-3.rst
+   top-eco-6             top, L=3   final     +7.9          0.0        -17.8 FF  0      n/a             top-eco-6.rst
+   tile-signoff-3        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-3.rst
+   top-signoff-3         top, L=3   sign-off  +7.9          0.0        -17.8 FF  0      3,025           top-signoff-3.rst
+   top-eco-7             top, L=3   final     +7.9          0.0        +6.7 FF   0      n/a             top-eco-7.rst
+   top-signoff-4         top, L=3   sign-off  +7.9          0.0        +6.7 FF   0      3,025           top-signoff-4.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -52,7 +59,7 @@ ImageMagick:
 
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
-and ``top-eco.png`` from ``6_final.odb`` of run top-eco-4.
+and ``top-eco.png`` from ``6_final.odb`` of run top-eco-7.
 The tile's pictures come from ``flow/tile/image.py``.
 
 3 Rebuild of the tile

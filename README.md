@@ -11,20 +11,22 @@ streamer in a central band between two rows of eight hardened tiles,
 
 ![Routed top after its ECO](runs/top-eco.png)
 
-The block is **not signed off**. Both levels are routed to GDS and have
-had a whole sign-off run on a build made from an empty build folder. The
-tile `tva_tile` gives SIGNOFF PASS (run tile-signoff-2, commit 9ea7c2a).
-The top `tva`, after its ECO, gives SIGNOFF FAIL (run top-signoff-2,
-commit d4ff068) on one open item and one failed item: setup is 20.2 ps
-short at SS on eight normalizer paths from the segment nodes into their
-tiles, and the record of the main figures fails because the ECO grew the
-top's cell area by 7%. Hold, clock and signal slew, DRC, LVS, routing, IR
-drop, power, function and the level check pass. The own flat timing over
-both levels finds setup 31.2 ps short at SS, hold 0.1 ps short at FF
-inside one tile, and port registers up to 29.8 ps from their mean
-against 25 ps. The planned clock trunk and H-tree are not built, and the
-tile clock pins reach 370.0 ps against 360 ps. The RTL is frozen at
-commit bdd06fc.
+The block is **not signed off**. Both levels are routed to GDS. The tile
+`tva_tile` gives SIGNOFF PASS (runs tile-signoff-2 at commit 9ea7c2a and
+tile-signoff-3, on the same tile). The top `tva`, with a placed trunk and
+H-tree to its tiles and after its ECO and a three-round timing pass,
+gives SIGNOFF PASS (run top-signoff-4, on the database of run top-eco-7):
+setup +7.9 ps at SS, hold +6.7 ps at FF, and every other check passes.
+That run recorded the top's main figures anew (`--record`).
+
+Two of the project's own checks over both levels still miss, in both
+modes at SS: clock skew over the registers of both levels is 102.9 ps
+against 100 ps, and the latest tile clock pin reads 364.7 ps against the
+plan's 360 ps. The west half of the clock, top registers and tiles alike,
+runs late where the track buffer memories crowd M6 (run top-clock-3).
+Flat setup and hold over both levels pass (+1.1 ps at SS, +6.3 ps at
+FF). The port registers are within 21.4 ps of their mean, but not on
+mirror-image leaves. The RTL is frozen at commit bdd06fc.
 
 ## Targets and results
 
@@ -33,30 +35,31 @@ measured figure and the run and commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-2, d4ff068 |
-| Bench runs | all pass | 12 of 12 | top-signoff-2, d4ff068 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-2, d4ff068 |
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-4, e9c4a47 |
+| Bench runs | all pass | 12 of 12 | top-signoff-4, e9c4a47 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-4, e9c4a47 |
 | Mutants caught, tile | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-signoff-2, 9ea7c2a |
-| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-2, d4ff068 |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-4, e9c4a47 |
 | Tile synthesized cells | at most 81,000 | 24,029 | tile-place-2, 99f331c |
-| Cells of both levels | about 447,000 | 379,014 after layout | top-signoff-1, b33a9ab |
+| Cells of both levels | about 447,000 | 379,014 after layout | top-signoff-4, e9c4a47 |
 | Top die | about 2.2:1, channels of 10 um at most | 554.7 x 250.6 um (2.21:1), 9.72 um | top-route-2, a0f4065 |
-| SLVT share | at most 25% | tile 13.9%, top 10.0% | tile-route-1, top-eco-4 |
+| SLVT share | at most 25% | tile 13.9%, top 10.4% | tile-route-1, top-eco-7 |
 | Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | tile-route-1, aec2182 |
 | Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-2, 9ea7c2a |
 | Tile clock latency from its pin | at most 200 ps | 128 to 165 ps at SS | tile-route-1, aec2182 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-2, 9ea7c2a |
-| Top setup at SS, routed | not negative | -20.2 ps (8 endpoints) | top-signoff-2, d4ff068 |
-| Top hold, routed | not negative | +1.7 ps FF | top-signoff-2, d4ff068 |
-| Clock slew at registers | at most 60 ps | 50.9 ps at TT | top-signoff-2, d4ff068 |
-| Clock to tile pins | at most 360 ps | 321.8 to 370.0 ps at SS | top-eco-4, 202e434 |
-| Port registers from their mean | at most 25 ps | 29.8 ps SS, 25.5 ps FF | top-signoff-2, d4ff068 |
-| Top DRC, LVS, router markers | none | none | top-signoff-2, d4ff068 |
-| Top static IR drop | at most 2% | 1.23% | top-signoff-2, d4ff068 |
-| IR drop, both levels | at most 3% a rail | 0.74% VDD, 0.62% VSS | top-signoff-2, d4ff068 |
-| Flat setup and hold, both levels | not negative | -31.2 ps setup SS, -0.1 ps hold FF | top-signoff-2, d4ff068 |
-| Insertion and skew, both levels | 595 ps and 100 ps | 573.8 ps and 97.6 ps | top-signoff-2, d4ff068 |
-| Power, sustained workload | not budgeted | 174.8 mW, 162.0 mW of it in tiles and memories | top-signoff-2, d4ff068 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-3, 9ea7c2a |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-4, e9c4a47 |
+| Top setup at SS, routed | not negative | +7.9 ps | top-signoff-4, e9c4a47 |
+| Top hold, routed | not negative | +6.7 ps FF | top-signoff-4, e9c4a47 |
+| Clock slew at registers | at most 60 ps | 54.1 ps at TT | top-signoff-4, e9c4a47 |
+| Clock to tile pins | at most 360 ps | 322.6 to 364.4 ps at SS | top-eco-7, e9c4a47 |
+| Port registers from their mean | at most 25 ps | 21.4 ps SS, 16.7 ps FF | top-eco-7, e9c4a47 |
+| Top DRC, LVS, router markers | none | none | top-signoff-4, e9c4a47 |
+| Top static IR drop | at most 2% | 1.32% | top-signoff-4, e9c4a47 |
+| IR drop, both levels | at most 3% a rail | 0.71% VDD, 0.62% VSS | top-signoff-4, e9c4a47 |
+| Flat setup and hold, both levels | not negative | +1.1 ps setup SS, +6.3 ps hold FF | top-signoff-4, e9c4a47 |
+| Insertion and skew, both levels | 595 ps and 100 ps | 556.6 ps and 102.9 ps at SS | top-signoff-4, e9c4a47 |
+| Power, sustained workload | not budgeted | 175.0 mW, 162.0 mW of it in tiles and memories | top-signoff-4, e9c4a47 |
 
 ## Layout of the repository
 
@@ -93,18 +96,17 @@ checks across them: scan shift of both levels, reset-X, the floorplan,
 scan and SLVT checks of both final databases, flat timing of both levels
 in both modes at SS and FF, and the IR sum.
 
-The latest runs started from an empty build folder at commit 9ea7c2a and
-ran the targets of `make -k signoff` in two branches side by side, the
-tile's sign-off beside the top's flow. The tile and the top up to its
-routed database came out as in the earlier stage-by-stage runs. The top's
-ECO was then corrected twice and run again (runs top-eco-2 to top-eco-4).
-An edit of `flow/top/top.mk` removed the top's stage stamps in that
-build, so the timing pass and the final stage of run top-eco-4 ran by
-their flow commands, and `make` would now build the top again from its
-floorplan. The timing pass in two rounds (commit 41e8f4c) brought setup to
--5.8 ps at SS on three endpoints, in a folder of its own (run top-eco-5),
-but its database has had neither the final stage nor a sign-off run, and
-`make -k signoff` has not run in one piece.
+The latest top was built with `make top-final TOP_LATE_CORES=12` at
+commit 410728d from synthesis, on a build folder whose tile was built
+from empty at commit 9ea7c2a (run top-eco-6). The third round of the
+timing pass (commit e9c4a47) then ran by itself on the saved result of
+round 2, as the stage starts it, and the final stage by its commands (run
+top-eco-7). The timing pass's stamp therefore still holds the hash of an
+earlier script, and `make` builds the timing pass and the final stage
+again. The whole sign-off of the top (run top-signoff-4) and the own
+checks ran by their commands from the `Makefile`, flat timing on copies
+of the sign-off run's netlist and parasitics. `make -k signoff` has not
+run in one piece from an empty build folder.
 
 ## Closed and open
 
@@ -117,36 +119,41 @@ Closed:
   met at both levels
 - tile: clock tree, routing, GDS and a whole sign-off run with SIGNOFF
   PASS, repeated from an empty build folder with the same figures
-- top: floorplan with a 60.48 um band, scan chains, clock tree with the
-  tiles balanced on the macro tree, routing, an ECO that cuts long clock
-  leaves and buffers slow tile inputs, GDS and a whole sign-off run in
-  which hold, clock slew and signal slew pass
+- top: floorplan with a 60.48 um band, scan chains, a placed trunk and
+  H-tree from the clock pin to a leaf buffer beside each tile's clock pin,
+  with the register tree's root delayed to meet the tiles' registers,
+  clock routed from M6, routing, an ECO that cuts long clock leaves and
+  buffers slow tile inputs, a timing pass in three rounds, GDS, and a
+  whole sign-off run with SIGNOFF PASS
 - own checks: floorplan, scan and SLVT of both levels, shift simulation of
   every chain of both levels, reset-X, IR sum over both levels, flat
-  slew, parasitics, insertion and skew
+  setup, hold, slew, parasitics, insertion and port registers
 
-Open, listed in `signoff/pending`:
+Open, listed in `signoff/pending` as the project's own rows:
 
-- the top's setup, 20.2 ps short at SS on eight normalizer paths from the
-  segment nodes into their tiles (run top-signoff-2); the flat run finds
-  them 31.2 ps short, and the timing pass in two rounds leaves 5.8 ps on
-  three of them (run top-eco-5)
-- the record of the main figures, whose cell area grew by 7% in the ECO
-- flat hold 0.1 ps short at FF inside one tile, whose two registers see
-  49 ps of clock skew there; the tile's own sign-off, with a sharp edge at
-  its clock pin, finds no hold miss, and the cause was not traced further
-- the port registers stand up to 29.8 ps from their mean against 25 ps,
-  without mirror-image leaves
-- the tile clock pins reach 370.0 ps against 360 ps, and the planned
-  trunk and H-tree are not built; routing the clock from M6 brought them
-  to 361.3 ps and the port registers to 14.6 ps before any ECO (run
-  top-clock-1), but that change is not in the flow
+- clock skew over the registers of both levels, 102.9 ps at SS against
+  100 ps, and the latest tile clock pin at 364.7 ps against 360 ps, in
+  the flat run; the west half of the H-tree and of the register tree run
+  late where the track buffer memories crowd M6. Placing the H-tree in
+  the strip of rows below the memories routed its two halves evenly in
+  a global-route probe (run top-clock-3), but is not in the flow, and the
+  register tree would need roots on both sides of the hub
+- the port registers hang on the tree builder's leaves, not on
+  mirror-image leaves; they lie within 21.4 ps of their mean at SS
 - `make -k signoff` in one piece from an empty build folder
 
 Weaknesses:
 
 - each ECO repair sees the nets that it makes without wires, so its own
   slack figure is optimistic until the next extraction
+- the ECO's first two rounds load both corners in one session, where the
+  SDC's port delays follow one corner's mean arrival; only the third
+  round judges hold at the fast corner alone
+- until commit 410728d the ECO set 15 ps of setup uncertainty on the tile
+  clock pins, which replaced the clock's 28 ps instead of adding to it;
+  every top result before run top-eco-6 was repaired against tile inputs
+  13 ps too lenient
+- the top's setup margin at SS is 7.9 ps, and 1.1 ps in the flat run
 - four of the tile's mutants survive; the verification plan gives the
   reason why each changes no output of the top
 - the memories have only typical timing views, so top figures near them
