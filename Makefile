@@ -11,6 +11,14 @@ include flow/top/top.mk
 
 SIGNOFF_OUT = build/signoff
 
+# The stages call the flow's own make with several targets that depend on
+# each other only through their files, so under -j they run side by side:
+# fill started before detailed routing had written its database. Stages
+# take their threads from TOP_LATE_CORES and SIGNOFF_JOBS instead.
+ifneq ($(filter -j%,$(MAKEFLAGS)),)
+$(error make runs these stages one at a time: give TOP_LATE_CORES and SIGNOFF_JOBS instead of -j)
+endif
+
 # Cores for each whole sign-off run, so that a run beside the flow's own
 # stages does not take the whole machine.
 SIGNOFF_JOBS ?= 8
