@@ -93,12 +93,15 @@ check-final: signoff-top
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_FINAL) --synth $(TILE_RESULTS)/1_synth.odb
 	openroad -python -no_splash -exit scripts/check_floorplan_top.py $(TOP_FINAL)
 
+# Every mode and corner runs, and the target fails if any of them fails.
 flat-timing: signoff-top
+	failed=""; \
 	for mode in func shift; do \
 	    for corner in SS FF; do \
-	        bash scripts/check_flat_timing.sh --mode $$mode --corner $$corner --work build/flat/$$mode-$$corner || exit 1; \
+	        bash scripts/check_flat_timing.sh --mode $$mode --corner $$corner --work build/flat/$$mode-$$corner || failed="$$failed $$mode/$$corner"; \
 	    done; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
 ir-sum: signoff-top
 	python3 scripts/check_ir_sum.py --top $(SIGNOFF_OUT)/tva/report.json --tile $(SIGNOFF_OUT)/tva_tile/report.json

@@ -464,15 +464,17 @@ The sizes below follow from the tile's outline.
 
 One clock, ``clk``, enters at the south-west corner. A buffered trunk runs
 from the pin to the band's west end and along the band to the hub, and an
-H-tree in the band feeds the four segment nodes and then the eight tile
-column pairs. The path to a tile's clock pin is about 650 um, so the 595 ps
+H-tree in the band, in the strip of rows below the memories, feeds the four
+segment nodes and then the eight tile column pairs. The path to a tile's clock pin is about 650 um, so the 595 ps
 insertion delay is split into 360 ps from the pin to any tile clock pin,
 200 ps inside a tile and 35 ps in reserve. The tile's latency is measured at
 its first clock-tree run, before the top's tree is built, and the top's tree
 allows for it so that skew is at most 100 ps over all registers of both
 levels. The port registers of ``trk_*``, ``res_*`` and ``rst_n`` lie on
 mirror-image leaves and stay within 25 ps of their mean arrival at SS and
-FF. The SRAM clock pins hang on the register tree.
+FF: a port hub beside the tiles' hub drives a delay chain and two branches,
+west and east, of equal length, each ending in leaves at the centroids of
+groups of at most 16 port registers. The SRAM clock pins hang on the register tree.
 
 13 Power
 ========

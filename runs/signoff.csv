@@ -1,6 +1,6 @@
 name,figure,value
 tva,bench_event_cycles,4541
-tva,cell_area_um2,3025.16
+tva,cell_area_um2,3192.31
 tva,core_area_um2,137248
 tva,die_area_um2,138983
 tva,excepted_endpoints,0
