@@ -73,7 +73,7 @@ The findings and their fixes are listed below.
      - Upright memories give 2.27:1.
      - high
      - Superseded by S1. The memories stay upright and the die is about 2.2:1.
-     - ``scripts/check_floorplan_top.py`` in ``make signoff``: 2.214:1 (runs top-route-2 and top-signoff-2)
+     - ``scripts/check_floorplan_top.py`` in ``make signoff``: 2.214:1 (runs top-route-2 and top-signoff-7)
    * - R9
      - Cell ceilings against the size check
      - 1.5 x 27,000 read as a tile ceiling.
@@ -84,14 +84,14 @@ The findings and their fixes are listed below.
      - Insertion delay without margin
      - About 650 um from the pin to a tile clock pin gives 560 to 615 ps against 595 ps.
      - medium
-     - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7. Built as a placed trunk and H-tree with a leaf buffer at each tile clock pin (``flow/top/tile_clock.tcl``).
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: insertion at most 556.6 ps at SS, within 595 ps; skew 102.9 ps and tile clock pins up to 364.7 ps at SS, both over their limits, with the placed trunk and H-tree (run top-eco-7)
+     - 360 ps to tile pins, 200 ps in the tile and 35 ps in reserve, with the trunk on M6 and M7. Built as a placed trunk and an H-tree in the strip of rows below the memories, with a leaf buffer at each tile clock pin (``flow/top/tile_clock.tcl``).
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: insertion at most 556.4 ps at SS, within 595 ps; skew 95.9 ps; tile clock pins 291.4 to 317.2 ps at SS (run top-signoff-7)
    * - R11
      - Port registers at the two die ends against their mean
      - Registers at 545 and 645 ps meet the skew budget but lie 50 ps from their mean.
      - medium
      - Port registers on mirror-image leaves within 25 ps of their mean.
-     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 21.4 ps at SS and 16.7 ps at FF, without mirror-image leaves (run top-eco-7); sign-off's port skew 39.9 ps against 47.05 ps (run top-signoff-3)
+     - ``scripts/check_flat_timing.sh`` in ``make signoff``: 7.5 ps at SS and 7.2 ps at FF on mirror-image branches (run top-signoff-7); sign-off's port skew 38.5 ps against 47.05 ps (run top-signoff-7)
    * - S1
      - Turned SRAMs cannot be made
      - A memory turned by 90 degrees has its fins and gates across those of the standard cells, and an abstract view passes every check.
@@ -103,7 +103,7 @@ The findings and their fixes are listed below.
      - Sixteen tiles at 10 mW each are missing from the top's analysis, so both levels pass while the rails drop more than 3%.
      - high
      - Each tile is counted at its own power under the sustained workload, taken from the tile's sign-off run.
-     - IR sum script (written, not yet run on a routed top)
+     - ``scripts/check_ir_sum.py`` in ``make signoff``: 0.78% on VDD and 0.62% on VSS with each tile at its own 7.38 mW, within 3% a rail (run top-signoff-7)
    * - S3
      - Disabled slots add weight at a high temperature
      - One seed, 127 disabled slots and exponent 8 add 12,573 to S, so p of a perfect track is 5.

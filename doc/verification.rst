@@ -215,6 +215,14 @@ for each mode and corner. Its limits are given below.
 A run without parasitics has ideal clocks and wires, and its clock items
 are reported as not measurable and fail.
 
+The SDC counts the port delays from the mean clock arrival over the
+registers that the session sees. In the flat run those are the registers
+of both levels, whose mean lies below that of the top's registers alone
+(291.5 against 322.6 ps at FF in run top-signoff-7), so hold at the input
+ports is judged against an earlier outside clock than in the top's own
+timing and sign-off. The flat run is taken as the integration's view: the
+macro's clock, seen from outside, is the mean over all its registers.
+
 A tile's clock pin has no arrival of its own in the flat netlist, so the
 tile clock pin item reads, for each of the sixteen tiles, the earliest
 midpoint of early and late arrival at the cells on the tile's clock net.

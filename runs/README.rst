@@ -42,6 +42,14 @@ route are read with both corners in one session.
    top-signoff-3         top, L=3   sign-off  +7.9          0.0        -17.8 FF  0      3,025           top-signoff-3.rst
    top-eco-7             top, L=3   final     +7.9          0.0        +6.7 FF   0      n/a             top-eco-7.rst
    top-signoff-4         top, L=3   sign-off  +7.9          0.0        +6.7 FF   0      3,025           top-signoff-4.rst
+   top-clock-4           top, L=3   cts       +2.8          0.0        +13.6     n/a    n/a             top-clock-4.rst
+   tile-signoff-4        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-4.rst
+   top-eco-8             top, L=3   final     +5.0          0.0        +2.2 FF   0      n/a             top-eco-8.rst
+   top-signoff-5         top, L=3   sign-off  n/a           n/a        n/a       n/a    n/a             top-signoff-5.rst
+   tile-signoff-5        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-5.rst
+   top-signoff-6         top, L=3   sign-off  +5.0          0.0        +5.0 FF   0      3,192           top-signoff-6.rst
+   tile-signoff-6        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-7.rst
+   top-signoff-7         top, L=3   sign-off  +5.0          0.0        +5.0 FF   0      3,192           top-signoff-7.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -59,7 +67,7 @@ ImageMagick:
 
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
-and ``top-eco.png`` from ``6_final.odb`` of run top-eco-7.
+and ``top-eco.png`` from ``6_final.odb`` of run top-eco-8.
 The tile's pictures come from ``flow/tile/image.py``.
 
 3 Rebuild of the tile

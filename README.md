@@ -11,22 +11,24 @@ streamer in a central band between two rows of eight hardened tiles,
 
 ![Routed top after its ECO](runs/top-eco.png)
 
-The block is **not signed off**. Both levels are routed to GDS. The tile
-`tva_tile` gives SIGNOFF PASS (runs tile-signoff-2 at commit 9ea7c2a and
-tile-signoff-3, on the same tile). The top `tva`, with a placed trunk and
-H-tree to its tiles and after its ECO and a three-round timing pass,
-gives SIGNOFF PASS (run top-signoff-4, on the database of run top-eco-7):
-setup +7.9 ps at SS, hold +6.7 ps at FF, and every other check passes.
-That run recorded the top's main figures anew (`--record`).
+The block is **not signed off**. Both levels are routed to GDS, and the
+sign-off command gives SIGNOFF PASS on both: the tile `tva_tile` in run
+tile-signoff-6 and the top `tva` in run top-signoff-7, both from one
+`make -k signoff` at commit f714678. The top has a placed trunk and an
+H-tree in the strip of rows below the memories, port registers on
+mirror-image branches, an ECO and a three-round timing pass; it reads
+setup +5.0 ps at SS and hold +5.0 ps at FF. The same databases were built
+from an empty build folder by `make -k signoff` at commit 6dc8768 (runs
+tile-signoff-5, top-eco-8 and top-signoff-6); that run failed only the
+top's record of its cell area, which was then recorded anew.
 
-Two of the project's own checks over both levels still miss, in both
-modes at SS: clock skew over the registers of both levels is 102.9 ps
-against 100 ps, and the latest tile clock pin reads 364.7 ps against the
-plan's 360 ps. The west half of the clock, top registers and tiles alike,
-runs late where the track buffer memories crowd M6 (run top-clock-3).
-Flat setup and hold over both levels pass (+1.1 ps at SS, +6.3 ps at
-FF). The port registers are within 21.4 ps of their mean, but not on
-mirror-image leaves. The RTL is frozen at commit bdd06fc.
+The project's own flat timing over both levels still misses two items
+(run top-signoff-7): setup -1.2 ps at SS at one tile input, and hold
+-6.4 ps at FF from the `scan_in` and `res_ready` ports, whose delays the
+flat run counts from the mean clock arrival over the registers of both
+levels. Skew over both levels (95.9 ps), insertion delay (at most 556.4
+ps), the tile clock pins (at most 317.2 ps) and the port registers (7.5 ps
+from their mean) pass. The RTL is frozen at commit bdd06fc.
 
 ## Targets and results
 
@@ -35,31 +37,31 @@ measured figure and the run and commit that gave it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-4, e9c4a47 |
-| Bench runs | all pass | 12 of 12 | top-signoff-4, e9c4a47 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-4, e9c4a47 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-signoff-2, 9ea7c2a |
-| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-4, e9c4a47 |
-| Tile synthesized cells | at most 81,000 | 24,029 | tile-place-2, 99f331c |
-| Cells of both levels | about 447,000 | 379,014 after layout | top-signoff-4, e9c4a47 |
-| Top die | about 2.2:1, channels of 10 um at most | 554.7 x 250.6 um (2.21:1), 9.72 um | top-route-2, a0f4065 |
-| SLVT share | at most 25% | tile 13.9%, top 10.4% | tile-route-1, top-eco-7 |
-| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | tile-route-1, aec2182 |
-| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-2, 9ea7c2a |
-| Tile clock latency from its pin | at most 200 ps | 128 to 165 ps at SS | tile-route-1, aec2182 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-3, 9ea7c2a |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-4, e9c4a47 |
-| Top setup at SS, routed | not negative | +7.9 ps | top-signoff-4, e9c4a47 |
-| Top hold, routed | not negative | +6.7 ps FF | top-signoff-4, e9c4a47 |
-| Clock slew at registers | at most 60 ps | 54.1 ps at TT | top-signoff-4, e9c4a47 |
-| Clock to tile pins | at most 360 ps | 322.6 to 364.4 ps at SS | top-eco-7, e9c4a47 |
-| Port registers from their mean | at most 25 ps | 21.4 ps SS, 16.7 ps FF | top-eco-7, e9c4a47 |
-| Top DRC, LVS, router markers | none | none | top-signoff-4, e9c4a47 |
-| Top static IR drop | at most 2% | 1.32% | top-signoff-4, e9c4a47 |
-| IR drop, both levels | at most 3% a rail | 0.71% VDD, 0.62% VSS | top-signoff-4, e9c4a47 |
-| Flat setup and hold, both levels | not negative | +1.1 ps setup SS, +6.3 ps hold FF | top-signoff-4, e9c4a47 |
-| Insertion and skew, both levels | 595 ps and 100 ps | 556.6 ps and 102.9 ps at SS | top-signoff-4, e9c4a47 |
-| Power, sustained workload | not budgeted | 175.0 mW, 162.0 mW of it in tiles and memories | top-signoff-4, e9c4a47 |
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-7, f714678 |
+| Bench runs | all pass | 12 of 12 | top-signoff-7, f714678 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-7, f714678 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-6, f714678 |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-7, f714678 |
+| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-6, f714678 |
+| Cells of both levels | about 447,000 | 379,014 after layout | top-signoff-7, f714678 |
+| Top die | about 2.2:1, channels of 10 um at most | 554.7 x 250.6 um (2.21:1), 9.72 um | top-signoff-7, f714678 |
+| SLVT share | at most 25% | tile 13.9%, top 9.9% | top-signoff-7, f714678 |
+| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-7, f714678 |
+| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-6, f714678 |
+| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-6, f714678 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-6, f714678 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-7, f714678 |
+| Top setup at SS, routed | not negative | +5.0 ps | top-signoff-7, f714678 |
+| Top hold, routed | not negative | +5.0 ps FF | top-signoff-7, f714678 |
+| Clock slew at registers | at most 60 ps | 47.6 ps | top-signoff-7, f714678 |
+| Clock to tile pins | at most 360 ps | 291.4 to 317.2 ps at SS | top-signoff-7, f714678 |
+| Port registers from their mean | at most 25 ps | 7.5 ps SS, 7.2 ps FF | top-signoff-7, f714678 |
+| Top DRC, LVS, router markers | none | none | top-signoff-7, f714678 |
+| Top static IR drop | at most 2% | 1.34% | top-signoff-7, f714678 |
+| IR drop, both levels | at most 3% a rail | 0.78% VDD, 0.62% VSS | top-signoff-7, f714678 |
+| Flat setup and hold, both levels | not negative | **-1.2 ps setup SS, -6.4 ps hold FF** | top-signoff-7, f714678 |
+| Insertion and skew, both levels | 595 ps and 100 ps | 556.4 ps and 95.9 ps at SS | top-signoff-7, f714678 |
+| Power, sustained workload | not budgeted | 175.6 mW, 162.0 mW of it in tiles and memories | top-signoff-7, f714678 |
 
 ## Layout of the repository
 
@@ -96,17 +98,20 @@ checks across them: scan shift of both levels, reset-X, the floorplan,
 scan and SLVT checks of both final databases, flat timing of both levels
 in both modes at SS and FF, and the IR sum.
 
-The latest top was built with `make top-final TOP_LATE_CORES=12` at
-commit 410728d from synthesis, on a build folder whose tile was built
-from empty at commit 9ea7c2a (run top-eco-6). The third round of the
-timing pass (commit e9c4a47) then ran by itself on the saved result of
-round 2, as the stage starts it, and the final stage by its commands (run
-top-eco-7). The timing pass's stamp therefore still holds the hash of an
-earlier script, and `make` builds the timing pass and the final stage
-again. The whole sign-off of the top (run top-signoff-4) and the own
-checks ran by their commands from the `Makefile`, flat timing on copies
-of the sign-off run's netlist and parasitics. `make -k signoff` has not
-run in one piece from an empty build folder.
+`make -k signoff` refuses `-j`: each stage sets its own thread count.
+Pin `TOP_LATE_CORES` and `SIGNOFF_JOBS` on the command line; runs repeat
+figure for figure at fixed counts. Each stage of both levels keeps a hash
+of its inputs' content and runs again only when that changes.
+
+The figures above come from `make -k signoff TOP_LATE_CORES=12
+SIGNOFF_JOBS=8` at commit f714678 (runs tile-signoff-6 and top-signoff-7),
+which found every stage up to date and ran both sign-off runs and every
+own check. The stages themselves were built by the same command at commit
+6dc8768 from an empty build folder, in one piece, in 3 hours 43 minutes
+to the top's final stage (runs tile-signoff-5, top-eco-8 and
+top-signoff-6); commit f714678 changes no stage input. A first such run
+on another machine was cut off during the top's sign-off (run
+top-signoff-5) and gave the same stage figures up to there.
 
 ## Closed and open
 
@@ -117,30 +122,33 @@ Closed:
 - RTL of both levels at full size, with three lanes a tile
 - reference model and testbench, 12 runs passing, mutant and coverage bars
   met at both levels
-- tile: clock tree, routing, GDS and a whole sign-off run with SIGNOFF
-  PASS, repeated from an empty build folder with the same figures
+- tile: clock tree, routing, GDS, views written one corner a session, and
+  a whole sign-off run with SIGNOFF PASS
 - top: floorplan with a 60.48 um band, scan chains, a placed trunk and
-  H-tree from the clock pin to a leaf buffer beside each tile's clock pin,
-  with the register tree's root delayed to meet the tiles' registers,
-  clock routed from M6, routing, an ECO that cuts long clock leaves and
-  buffers slow tile inputs, a timing pass in three rounds, GDS, and a
-  whole sign-off run with SIGNOFF PASS
+  H-tree in the strip of rows below the memories to a leaf buffer beside
+  each tile's clock pin, port registers on mirror-image branches with a
+  delay chain, the register tree's root delayed to meet the tiles'
+  registers, clock routed from M6, routing, an ECO that cuts long clock
+  leaves and buffers slow tile inputs, a timing pass in three rounds, GDS,
+  and a whole sign-off run with SIGNOFF PASS
+- `make -k signoff` from an empty build folder to GDS of both levels, the
+  sign-off command on each and the own checks
 - own checks: floorplan, scan and SLVT of both levels, shift simulation of
-  every chain of both levels, reset-X, IR sum over both levels, flat
-  setup, hold, slew, parasitics, insertion and port registers
+  every chain of both levels, reset-X, IR sum over both levels, and flat
+  skew, insertion, tile clock pins, port registers, slew and parasitics
 
-Open, listed in `signoff/pending` as the project's own rows:
+Open, listed in `signoff/pending` as the project's own row:
 
-- clock skew over the registers of both levels, 102.9 ps at SS against
-  100 ps, and the latest tile clock pin at 364.7 ps against 360 ps, in
-  the flat run; the west half of the H-tree and of the register tree run
-  late where the track buffer memories crowd M6. Placing the H-tree in
-  the strip of rows below the memories routed its two halves evenly in
-  a global-route probe (run top-clock-3), but is not in the flow, and the
-  register tree would need roots on both sides of the hub
-- the port registers hang on the tree builder's leaves, not on
-  mirror-image leaves; they lie within 21.4 ps of their mean at SS
-- `make -k signoff` in one piece from an empty build folder
+- flat setup at SS, -1.2 ps at one endpoint: the top's reset register
+  `u_streamer.rst_local` into `ret_rd_valid` of one tile. Inside the tile
+  the path is 6 ps slower than the tile's Liberty view says, and the top
+  was repaired against the view with no margin at tile inputs.
+- flat hold at FF, -6.4 ps (TNS -55.1 ps) in both modes, from `scan_in`
+  and `res_ready` to top registers. The SDC counts port delays from the
+  mean clock arrival over the registers that the session sees: in the
+  flat run that mean takes in the tiles' registers (291.5 ps at FF), in
+  the top's own timing only the top's (322.6 ps), to which the inputs
+  were repaired.
 
 Weaknesses:
 
@@ -149,11 +157,11 @@ Weaknesses:
 - the ECO's first two rounds load both corners in one session, where the
   SDC's port delays follow one corner's mean arrival; only the third
   round judges hold at the fast corner alone
-- until commit 410728d the ECO set 15 ps of setup uncertainty on the tile
-  clock pins, which replaced the clock's 28 ps instead of adding to it;
-  every top result before run top-eco-6 was repaired against tile inputs
-  13 ps too lenient
-- the top's setup margin at SS is 7.9 ps, and 1.1 ps in the flat run
+- the top's setup margin at SS is 5.0 ps, and hold at FF 5.0 ps; the
+  flow's own final report reads hold +2.2 ps at FF
+- the top's registers spread over 95.9 ps at SS, with a step between the
+  halves west and east of the hub, so skew over both levels has 4.1 ps
+  left
 - four of the tile's mutants survive; the verification plan gives the
   reason why each changes no output of the top
 - the memories have only typical timing views, so top figures near them
