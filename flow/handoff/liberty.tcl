@@ -32,7 +32,8 @@ read_spef $::env(HANDOFF_SPEF)
 
 # write_timing_model sets the SDC's derates and output loads aside while it
 # builds the model, so the view is nominal: the user of the view applies the
-# on-chip variation derates, as to any other cell.
+# on-chip variation derates, as to any other cell. The top's check arcs are
+# the exception, and get the block's own derates further down.
 write_timing_model -library_name $name $work/$name.lib
 
 # -----------------------------------------------------------------------------
@@ -77,6 +78,149 @@ if {$level eq "tva"} {
         exit 1
     }
     puts "Liberty $name: res_ready arcs from the path to $endpoint"
+}
+
+# -----------------------------------------------------------------------------
+# Derates in the check arcs of the top
+# -----------------------------------------------------------------------------
+# The user's cell delay derates reach the view's delay arcs (clock to output,
+# clock tree path) but never its setup and hold arcs, which fold in the
+# block's own data and clock paths. Each input's setup and hold arcs of the
+# top therefore carry the slack its own derates take, as a constant on every
+# value. The tile's views stay nominal.
+proc median {values} {
+    set sorted [lsort -real $values]
+    set middle [expr {[llength $sorted] / 2}]
+    if {[llength $sorted] % 2} { return [lindex $sorted $middle] }
+    expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}
+}
+
+proc worst_slack {port side} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { error "no $side path from [get_full_name $port]" }
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+# Adds each pin's offset to every value of its setup_rising and hold_rising
+# constraint tables, and fails on any table it cannot read.
+proc offset_checks {text offsets} {
+    set found {}
+    set lines {}
+    set pin ""
+    set depth 0
+    set timing_depth -1
+    set type ""
+    set table ""
+    set in_values 0
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> word]} {
+            set pin $word
+        } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            set timing_depth $depth
+            set type ""
+        } elseif {$timing_depth >= 0 && [regexp {timing_type\s*:\s*(\w+)\s*;} $line -> word]} {
+            set type $word
+        } elseif {$type in {setup_rising hold_rising} && [regexp {^\s*(rise|fall)_constraint\s*\(} $line -> table]} {
+            if {![dict exists $offsets $pin $type]} { error "line $number: $pin has a $type arc but no offset" }
+        } elseif {$table ne "" && [regexp {^\s*values\s*\(} $line]} {
+            set in_values 1
+        }
+
+        if {$in_values} {
+            set pieces [split $line \"]
+            if {[llength $pieces] % 2 == 0} { error "line $number: unbalanced quotes in $pin $type values" }
+            for {set index 1} {$index < [llength $pieces]} {incr index 2} {
+                set numbers {}
+                foreach value [split [lindex $pieces $index] ,] {
+                    set value [string trim $value]
+                    if {![string is double -strict $value]} {
+                        error "line $number: '$value' in $pin $type ${table}_constraint is not a number"
+                    }
+                    lappend numbers [format %.5f [expr {$value + [dict get $offsets $pin $type]}]]
+                }
+                lset pieces $index [join $numbers ,]
+            }
+            set line [join $pieces \"]
+            if {[regexp {\)\s*;\s*$} $line]} {
+                dict incr found "$pin $type $table"
+                set in_values 0
+                set table ""
+            }
+        }
+        lappend lines $line
+
+        incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+        if {$timing_depth >= 0 && $depth <= $timing_depth} {
+            if {$table ne ""} { error "line $number: $pin $type ${table}_constraint has no values" }
+            set timing_depth -1
+            set type ""
+        }
+    }
+    if {$depth != 0} { error "unbalanced braces" }
+
+    dict for {pin types} $offsets {
+        foreach type [dict keys $types] {
+            foreach table {rise fall} {
+                if {![dict exists $found "$pin $type $table"]} { error "no ${table}_constraint of $pin $type" }
+            }
+        }
+    }
+    join $lines \n
+}
+
+if {$level eq "tva"} {
+    # The SDC's port delays count from a reference pin, whose own derated
+    # arrival must stay out of the offset, so each input is timed from a
+    # plain zero delay instead.
+    set inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {[get_full_name $port] eq "clk"} continue
+        set_input_delay 0 -clock clk $port
+        lappend inputs $port
+    }
+
+    # Derated as in the SDC first, then nominal
+    set slacks {}
+    foreach state {derated nominal} {
+        if {$state eq "nominal"} { unset_timing_derate }
+        foreach port $inputs {
+            foreach side {max min} {
+                if {[catch {worst_slack $port $side} slack]} {
+                    puts "Liberty $name: $slack"
+                    exit 1
+                }
+                dict set slacks [get_full_name $port] $state $side $slack
+            }
+        }
+    }
+
+    # Setup and hold slack lost to the derates, added to the requirement
+    set offsets {}
+    set stream [open $work/${name}_offsets.tsv w]
+    puts $stream "port\tsetup_ps\thold_ps"
+    dict for {pin states} $slacks {
+        set setup [expr {[dict get $states nominal max] - [dict get $states derated max]}]
+        set hold  [expr {[dict get $states nominal min] - [dict get $states derated min]}]
+        dict set offsets $pin setup_rising $setup
+        dict set offsets $pin hold_rising  $hold
+        puts $stream [format "%s\t%.2f\t%.2f" $pin $setup $hold]
+    }
+    close $stream
+
+    foreach type {setup_rising hold_rising} check {setup hold} {
+        set values [lmap pin [dict keys $offsets] { dict get $offsets $pin $type }]
+        puts [format "Liberty %s: %s offsets of %d inputs, min %.2f, median %.2f, max %.2f ps" \
+            $name $check [llength $values] [tcl::mathfunc::min {*}$values] [median $values] \
+            [tcl::mathfunc::max {*}$values]]
+    }
+
+    if {[catch {offset_checks $text $offsets} result]} {
+        puts "Liberty $name: check arcs not derated, $result"
+        exit 1
+    }
+    set text $result
 }
 
 write_with_header $::env(HANDOFF_OUT)/$name.lib $text \

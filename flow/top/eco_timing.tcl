@@ -172,10 +172,27 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 repair_round 2 0
 
-# Third round in a session of its own at the fast corner
+# Round 2 again, with slew repair, while the extracted result misses
+# Run top-signoff-8 ended with 6 slew violations and -21.9 ps of setup at
+# SS after its second round, which nothing had extracted and judged again.
 set round $::env(RESULTS_DIR)/5_6_eco_timing_2
-write_db $round.odb
-extract_to $round.odb $round.spef
+set pass 0
+while {1} {
+    write_db $round.odb
+    extract_to $round.odb $round.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $round.spef
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slews [sta::max_slew_violation_count]
+    puts [format "Timing round 2 check %d: setup %.1f ps, %d slew violations" $pass $setup $slews]
+    if {($setup >= 0 && $slews == 0) || $pass >= 3} break
+    report_check_types -max_slew -violators
+    incr pass
+    repair_round 2.$pass 1
+}
+
+# Third round in a session of its own at the fast corner
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 exec env ECO_HOLD_ROUND=1 CORNERS=fast \
     $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \

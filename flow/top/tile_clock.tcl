@@ -21,7 +21,8 @@
 # hang on the H-tree, and the register tree gets a chain of buffers at its
 # root, as long as it takes for the top's registers to meet the tiles'
 # registers on average: tile clock pin mean plus the tile's own latency,
-# the midpoint of its view's min and max clock tree path. The port
+# the midpoint of its view's min and max clock tree path, less the
+# measured gain of the routed H-tree over its estimate. The port
 # registers leave the register tree for mirror-image branches of their own,
 # delayed to meet the other registers on average.
 
@@ -561,7 +562,14 @@ proc tile_clock_internal {} {
 }
 
 lassign [tile_clock_internal] internal_min internal_max
-set internal [expr {($internal_min + $internal_max) / 2.0}]
+# The target falls short of the routed tiles by 34.3 ps at SS: in run
+# top-signoff-8 it was 476.9 ps on placement wires, while the routed tiles'
+# registers came to 442.6 ps in flat timing and the top's registers to
+# 484.1 ps, close to their 485.6 ps here. The H-tree's long double-spaced
+# wires are faster once routed than their estimate, so the target is taken
+# down by that measured amount.
+set routed_offset 34.3
+set internal [expr {($internal_min + $internal_max) / 2.0 - $routed_offset}]
 
 set ::tile_clock_tile_pins     [get_pins -of_objects [get_cells -filter "ref_name == tva_tile"] -filter "name == clk"]
 # The port registers have their own branches, delayed below
