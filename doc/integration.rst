@@ -352,9 +352,23 @@ The Liberty views are written one corner in each session because, with
 several corners loaded, ``write_timing_model`` gave the fast view the slow
 delays. The driving cells are left out because ``write_timing_model``
 counts an input's driving cell into every arc of the model, that of
-``clk`` too. The views are nominal, since ``write_timing_model`` sets the
-SDC's derates aside, so the chip applies its on-chip variation to the
-block as to any other cell.
+``clk`` too. ``write_timing_model`` sets the SDC's derates aside, so the
+delay arcs (clock to output, clock tree path) are nominal, and the chip
+applies its on-chip variation to them as to any other cell. The chip's
+derates never reach setup and hold arcs, so each input's setup and hold
+arcs of the top carry the slack that the block's own derates take inside
+it, measured port by port in the same session from a zero input delay.
+The tile's views stay nominal.
+
+Three limits of these views remain, and the chip must allow for them.
+Every arc is scalar in the clock's slew and was written with an ideal
+clock edge, so the outputs read about 9 ps optimistic at SS. A
+clock-to-output arc holds only the latest path, so hold at the chip on
+``res_data``, ``res_valid`` and ``trk_ready`` reads about 10 ps optimistic
+through the view. The scan ports have long nets inside the block, which
+the view lumps into the pin capacitance, so their figures through the view
+differ from flat by up to 36 ps. The record of run top-signoff-8 gives the
+distributions.
 
 The views of the tile are made the same way, with these differences. Its
 Liberty is also written at TT (0.70 V, 25 C), its abstract obstructs M1 to

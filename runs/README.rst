@@ -54,6 +54,7 @@ route are read with both corners in one session.
    tile-signoff-7        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           tile-signoff-7.rst
    top-eco-9             top, L=3   grt       -10.4         -93.7      -4.2      0      n/a             top-eco-9.rst
    top-eco-9             top, L=3   eco       +5.6          n/a        +8.0      0      n/a             top-eco-9.rst
+   top-signoff-8         top, L=3   sign-off  -21.9         -33.6      +7.5      0      3,146           top-signoff-8.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -71,7 +72,10 @@ ImageMagick:
 
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
-and ``top-eco.png`` from ``6_final.odb`` of run top-eco-8.
+and ``top-eco.png`` from ``6_final.odb`` of run top-signoff-8.
+``top-signoff-8-paths.txt`` and ``tile-signoff-7-paths.txt`` hold the
+worst path of each mode at SS (setup) and FF (hold) from those runs'
+sign-off reports, cut out by ``scripts/path_excerpt.sh``.
 The tile's pictures come from ``flow/tile/image.py``.
 
 3 Rebuild of the tile

@@ -44,14 +44,14 @@ an empty folder at one pinned count is still to be made.
   put in 139 hold buffers, and read setup +5.6 ps and hold +8.0 ps on
   unextracted new nets. The ECO took 83 minutes.
 - Timing pass: round 1 read setup +5.1 ps and hold +8.2 ps before its
-  repair and routed 830 nets again, with 43 violations left after five
-  routing iterations at 07:12 (40 minutes into the pass). Its rounds 2
-  and 3 and the final stage had not run when this record was written.
+  repair and routed 830 nets again. The run stopped during its round 2,
+  and the pass was run again from its start, at 6 threads, with the same
+  figures. Round 2 read setup -135.8 ps on the extracted result, resized
+  91 cells to +5.0 ps and routed 184 nets again. Round 3, at FF alone,
+  added 5 hold buffers. Sign-off and flat timing of the result are in run
+  top-signoff-8.
 
 3 Not checked
 =============
 
-The final stage, the sign-off of this top and the flat timing on it have
-not been run. The figures above are the flow's own, with both corners in
-one session, and do not show whether the tile pin margins close flat
-setup at SS.
+The figures above are the flow's own, with both corners in one session.
