@@ -504,14 +504,16 @@ listed below.
   neighbouring branch that its mirror image lacks.
 * Register tree. The tree builder builds the top's register tree below the
   trunk buffer, with a buffer every 50 um along its branches. A delay
-  chain at its root (three buffers as built) holds it back until the
-  top's registers meet the tiles' registers on average, with the tile's
-  own latency taken from its SS view. The SRAM clock pins hang on the
+  chain at its root holds it back until the top's registers meet the
+  tiles' registers on average, with the tile's own latency taken from its
+  SS view. The chain is set on placement wires, on which the routed H-tree
+  reads 34.3 ps slow at SS, so the target is lowered by that amount (one
+  buffer with it, three without). The SRAM clock pins hang on the
   register tree's leaves.
 * Port registers. The registers of ``trk_*``, ``res_*`` and ``rst_n``
   leave the register tree for mirror-image branches. A port hub beside the
-  tiles' hub, fed from the trunk ahead of it, drives a delay chain (eight
-  buffers as built) and two branches, west and east, of equal length. Each
+  tiles' hub, fed from the trunk ahead of it, drives a delay chain (six
+  buffers with the lowered target) and two branches, west and east, of equal length. Each
   branch ends in leaves at the centroids of groups of at most 16 port
   registers. The chain is as long as it takes for the port registers' mean
   arrival to meet that of the other registers at SS.

@@ -26,9 +26,10 @@ because the tree stage aimed it on placement wires, on which the routed
 H-tree reads 34.3 ps slow, and its timing pass judged nothing after its
 second round. Commit 6d2c369 takes the measured 34.3 ps off the register
 tree's target and makes the timing pass repeat until slew and setup are
-met at SS. Its rebuild from the tree stage put in one register tree buffer instead of three, and its later stages had no result at landing. The
-top's image above is that of run top-signoff-8. The RTL is frozen at
-commit bdd06fc.
+met at SS. Its rebuild from the tree stage put in one register tree buffer
+instead of three, and its later stages had no result at landing. The top's
+image above is that of run top-signoff-8. The RTL is frozen at commit
+bdd06fc.
 
 `make -k signoff` refuses `-j`: each stage sets its own thread count.
 Pin `TOP_LATE_CORES` and `SIGNOFF_JOBS` on the command line; runs repeat
