@@ -58,7 +58,9 @@ proc net_footprints {} {
 proc repair_round {name with_design} {
     set before [net_footprints]
     global_route -start_incremental
-    if {$with_design} {
+    if {$with_design eq "slew"} {
+        repair_slew_pins
+    } elseif {$with_design} {
         repair_design -slew_margin 10 -cap_margin 10
     }
     set_clock_uncertainty -setup 54 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
@@ -69,6 +71,69 @@ proc repair_round {name with_design} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     route_changed $name $before
+}
+
+# A buffer halfway to the loads over the slew limit
+# After two rounds, the slew misses of run top-eco-10 lay at the far ends
+# of routed nets of 140 to 190 um across the band, each driven by one
+# buffer with three loads; a BUFx12f driver still left 376 ps at the far
+# load, since the wire's own delay grows with the square of its length.
+# repair_design, run again on such a database, stopped on RSZ-0074
+# (a net whose global route reached 1 of its 9 pins). Each net with a
+# load over the limit therefore gets one buffer halfway between its driver
+# and the farthest of those loads, driving those loads alone, so that each
+# of the two nets is about half as long.
+proc repair_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set loads {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend loads $pin
+        }
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $loads] != $count} {
+        error "slew repair read [llength $loads] pins from the report, the timer counts $count"
+    }
+    set groups [dict create]
+    foreach name $loads {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} { error "slew miss at $name, which is no input pin" }
+        set net [get_nets -of_objects $pin]
+        dict lappend groups [get_full_name $net] $pin
+    }
+    set block [ord::get_db_block]
+    set added 0
+    dict for {net_name pins} $groups {
+        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+        if {[llength $driver] != 1} { error "net $net_name has [llength $driver] drivers" }
+        set box [[$block findITerm [get_full_name $driver]] getBBox]
+        set x0 [$box xCenter]
+        set y0 [$box yCenter]
+        set far 0
+        set x1 $x0
+        set y1 $y0
+        foreach pin $pins {
+            set box [[$block findITerm [get_full_name $pin]] getBBox]
+            set distance [expr {abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)}]
+            if {$distance > $far} {
+                set far $distance
+                set x1 [$box xCenter]
+                set y1 [$box yCenter]
+            }
+        }
+        set n [llength $pins]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_slew -net_name eco_slew_net
+        puts [format "Slew repair: %s, %d loads, buffer at (%.1f, %.1f)" $net_name $n $x $y]
+        incr added
+    }
+    puts "Slew repair: $added buffers for $count pins"
 }
 
 # The changed nets lose their wires and are routed again
@@ -189,7 +254,7 @@ while {1} {
     if {($setup >= 0 && $slews == 0) || $pass >= 3} break
     report_check_types -max_slew -violators
     incr pass
-    repair_round 2.$pass 1
+    repair_round 2.$pass slew
 }
 
 # Third round in a session of its own at the fast corner
