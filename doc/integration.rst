@@ -361,14 +361,26 @@ it, measured port by port in the same session from a zero input delay.
 The tile's views stay nominal.
 
 Three limits of these views remain, and the chip must allow for them.
-Every arc is scalar in the clock's slew and was written with an ideal
-clock edge, so the outputs read about 9 ps optimistic at SS. A
-clock-to-output arc holds only the latest path, so hold at the chip on
-``res_data``, ``res_valid`` and ``trk_ready`` reads about 10 ps optimistic
-through the view. The scan ports have long nets inside the block, which
-the view lumps into the pin capacitance, so their figures through the view
-differ from flat by up to 36 ps. The record of run top-signoff-8 gives the
-distributions.
+The paths of run top-signoff-8 to ``res_data[0]`` and ``scan_out[0]``,
+read flat and through the view in the view check at SS, show their size.
+
+- The view's ``clk`` pin has no wire behind it. Flat, the clock port's
+  driving cell reads 23.7 ps into the port's net, against 19.0 ps into
+  the view's pin, and the clock tree's first buffer sees a slower edge,
+  since every arc is scalar in the clock's slew. Together these make the
+  outputs' setup about 8 ps optimistic through the view at SS and about
+  2 ps at FF.
+- A clock-to-output arc holds only the latest path. On ``res_data[0]``
+  the view's arc at hold is 15 ps above the earliest path, so hold at the
+  chip on ``res_*`` and ``trk_ready`` reads about 10 ps optimistic
+  through the view, at both corners.
+- The scan ports have long nets inside the block: ``scan_out[0]`` has
+  54 ps of wire delay between its last buffer and the port, where its
+  slew is 226 ps at SS. The view lumps such nets into the pin's
+  capacitance, so the scan ports' figures through the view differ from
+  flat by up to 48 ps.
+
+The record of run top-signoff-8 gives the distributions.
 
 The views of the tile are made the same way, with these differences. Its
 Liberty is also written at TT (0.70 V, 25 C), its abstract obstructs M1 to
