@@ -54,8 +54,11 @@ proc net_footprints {} {
 # One round of repair on extracted wires
 # Sizing, threshold swaps and hold buffers, then the changed nets are
 # routed again. The tile clock pins keep the ECO stage's uncertainty, the
-# clock's own and the views' measured error (eco.tcl).
-proc repair_round {name with_design} {
+# clock's own and the views' measured error (eco.tcl). Rounds after the
+# first size to 20 ps of setup margin: in run top-eco-10, rerouting the
+# changed nets moved the worst setup slack by 16 and 26 ps from the
+# sizing's own figure in two of three rounds, and by 2 ps in the third.
+proc repair_round {name with_design {setup_margin 5}} {
     set before [net_footprints]
     global_route -start_incremental
     if {$with_design eq "slew"} {
@@ -65,7 +68,7 @@ proc repair_round {name with_design} {
     }
     set_clock_uncertainty -setup 54 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
     set_clock_uncertainty -hold  15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
-    repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
         -skip_gate_cloning -skip_pin_swap
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2
     report_worst_slack -max -digits 1
@@ -82,46 +85,72 @@ proc repair_round {name with_design} {
 # (a net whose global route reached 1 of its 9 pins). Each net with a
 # load over the limit therefore gets one buffer halfway between its driver
 # and the farthest of those loads, driving those loads alone, so that each
-# of the two nets is about half as long.
+# of the two nets is about half as long. Each pass of that run left one new
+# miss on another such net, which its rerouting had moved over the limit,
+# so loads within 10% of the kit's 320 ps are taken as well.
+proc pin_centre {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { error "no database pin for [get_full_name $pin]" }
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
 proc repair_slew_pins {} {
+    # The misses at the limit, as the report lists them
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
-    set loads {}
+    set misses {}
     foreach line [split $text \n] {
         if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
-            lappend loads $pin
+            lappend misses $pin
         }
     }
     set count [sta::max_slew_violation_count]
-    if {[llength $loads] != $count} {
-        error "slew repair read [llength $loads] pins from the report, the timer counts $count"
+    if {[llength $misses] != $count} {
+        error "slew repair read [llength $misses] pins from the report, the timer counts $count"
     }
+
+    # Input pins of signal nets within 10% of the limit; every input pin
+    # that the report lists must be among them.
     set groups [dict create]
-    foreach name $loads {
-        set pin [get_pins $name]
-        if {[get_property $pin direction] ne "input"} { error "slew miss at $name, which is no input pin" }
-        set net [get_nets -of_objects $pin]
+    set near {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= 288.0} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
         dict lappend groups [get_full_name $net] $pin
+        lappend near $pin
+    }
+    foreach name $misses {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && $pin in $near} continue
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+            error "slew miss at $name is not among the pins near the limit"
+        }
+        puts "Slew repair: $name is no input pin of a signal net, left as it is"
     }
     set block [ord::get_db_block]
     set added 0
     dict for {net_name pins} $groups {
         set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-        if {[llength $driver] != 1} { error "net $net_name has [llength $driver] drivers" }
-        set box [[$block findITerm [get_full_name $driver]] getBBox]
-        set x0 [$box xCenter]
-        set y0 [$box yCenter]
+        if {[llength $driver] != 1} {
+            puts "Slew repair: net $net_name has [llength $driver] driver pins, left as it is"
+            continue
+        }
+        lassign [pin_centre $driver] x0 y0
         set far 0
         set x1 $x0
         set y1 $y0
         foreach pin $pins {
-            set box [[$block findITerm [get_full_name $pin]] getBBox]
-            set distance [expr {abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)}]
+            lassign [pin_centre $pin] x y
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
             if {$distance > $far} {
                 set far $distance
-                set x1 [$box xCenter]
-                set y1 [$box yCenter]
+                set x1 $x
+                set y1 $y
             }
         }
         set n [llength $pins]
@@ -133,7 +162,7 @@ proc repair_slew_pins {} {
         puts [format "Slew repair: %s, %d loads, buffer at (%.1f, %.1f)" $net_name $n $x $y]
         incr added
     }
-    puts "Slew repair: $added buffers for $count pins"
+    puts "Slew repair: $added buffers for [llength $near] pins near the limit, $count over it"
 }
 
 # The changed nets lose their wires and are routed again
@@ -235,7 +264,7 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
-repair_round 2 0
+repair_round 2 0 20
 
 # Round 2 again, with slew repair, while the extracted result misses
 # Run top-signoff-8 ended with 6 slew violations and -21.9 ps of setup at
@@ -254,7 +283,7 @@ while {1} {
     if {($setup >= 0 && $slews == 0) || $pass >= 3} break
     report_check_types -max_slew -violators
     incr pass
-    repair_round 2.$pass slew
+    repair_round 2.$pass slew 20
 }
 
 # Third round in a session of its own at the fast corner
