@@ -378,7 +378,10 @@ read flat and through the view in the view check at SS, show their size.
   54 ps of wire delay between its last buffer and the port, where its
   slew is 226 ps at SS. The view lumps such nets into the pin's
   capacitance, so the scan ports' figures through the view differ from
-  flat by up to 48 ps.
+  flat by up to 48 ps. On a later build (run top-eco-10, before its
+  final stage) 15 ``scan_out`` ports read over 320 ps of slew at SS with
+  a load of 10 fF, the worst 424 ps: the chip should allow for slow
+  edges at these ports until their buffers stand next to them.
 
 The record of run top-signoff-8 gives the distributions.
 

@@ -55,6 +55,8 @@ route are read with both corners in one session.
    top-eco-9             top, L=3   grt       -10.4         -93.7      -4.2      0      n/a             top-eco-9.rst
    top-eco-9             top, L=3   eco       +5.6          n/a        +8.0      0      n/a             top-eco-9.rst
    top-signoff-8         top, L=3   sign-off  -21.9         -33.6      +7.5      0      3,146           top-signoff-8.rst
+   top-eco-10            top, L=3   grt       -3.7          -3.7       +14.2     0      n/a             top-eco-10.rst
+   top-eco-10            top, L=3   eco       +4.1          n/a        n/a       0      n/a             top-eco-10.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

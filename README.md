@@ -26,10 +26,20 @@ because the tree stage aimed it on placement wires, on which the routed
 H-tree reads 34.3 ps slow, and its timing pass judged nothing after its
 second round. Commit 6d2c369 takes the measured 34.3 ps off the register
 tree's target and makes the timing pass repeat until slew and setup are
-met at SS. Its rebuild from the tree stage put in one register tree buffer
-instead of three, and its later stages had no result at landing. The top's
-image above is that of run top-signoff-8. The RTL is frozen at commit
-bdd06fc.
+met at SS.
+
+The rebuild with that fix (run top-eco-10) put in one register tree
+buffer instead of three and read setup -3.7 ps and hold +14.2 ps at
+global route (-10.4 and -4.2 ps before), with a clean detailed route. Its
+timing pass has not converged. Each reroute of the changed nets moved the
+worst setup slack by up to 26 ps from the repair's own figure, and each
+slew pass left one new miss on another long net across the band; the
+pass's `repair_design` also stopped once on RSZ-0074. Commits 585f318 and
+25e851a replace that call with a buffer halfway to the far loads, take
+every load within 10% of the slew limit, and aim the later rounds at
+20 ps of setup margin. The last of these has not run in the flow, and
+this top has no final database or sign-off. The top's image above is that
+of run top-signoff-8. The RTL is frozen at commit bdd06fc.
 
 `make -k signoff` refuses `-j`: each stage sets its own thread count.
 Pin `TOP_LATE_CORES` and `SIGNOFF_JOBS` on the command line; runs repeat
@@ -41,9 +51,9 @@ SIGNOFF_JOBS=8` at commit f714678 (runs tile-signoff-6 and top-signoff-7),
 on stages built by the same command at commit 6dc8768 from an empty build
 folder (runs tile-signoff-5, top-eco-8 and top-signoff-6). A `make -k
 signoff` from an empty folder at commit 84b6951 and `TOP_LATE_CORES=12`
-was stopped in the top's timing pass, once its failure was known from
-run top-signoff-8. Up to there it wrote databases bit for bit equal to
-those of run top-eco-9, whose stages had run at 4 to 12 threads.
+wrote databases bit for bit equal to those of run top-eco-9, whose stages
+had run at 4 to 12 threads; the same build went on at commits 6d2c369 and
+ee71437 as run top-eco-10, and stopped in the top's timing pass.
 
 ## Closed and open
 
@@ -75,7 +85,9 @@ Open, listed in `signoff/pending`:
 
 - top sign-off at SS: setup -21.9 ps into a tile input and six pins over
   the 320 ps slew limit (run top-signoff-8), with the causes and fixes
-  given above; the fixes of commit 6d2c369 have no result yet
+  given above; the rebuild with the fixes (run top-eco-10) has not
+  reached sign-off, and the timing pass's last repair (commit 25e851a)
+  has not run
 - flat timing over both levels: setup -41.7 ps at SS and skew 103.7 ps
   (run top-signoff-8), from the same clock offset; hold +4.9 ps at FF
 - the top's view check (`make check-view`): the setup and hold arcs of
@@ -108,5 +120,12 @@ Weaknesses:
   the specification corrected to 5,667; the bench is stricter than needed
 - four of the tile's mutants survive; the verification plan gives the
   reason why each changes no output of the top
+- the scan output ports' nets are long: on the database of run
+  top-eco-10's first loop check, 40 `scan_out` ports read over 288 ps of
+  slew at SS with the specification's 10 fF load, and 15 over the cells'
+  320 ps limit (worst `scan_out[12]`, 424.3 ps); sign-off's slew check
+  reads the cells' limits and does not count ports. `scan_out[0]` of run
+  top-signoff-8 has 54 ps of wire delay behind its last buffer. The
+  output buffers of the scan ports belong next to the ports.
 - the memories have only typical timing views, so top figures near them
   are estimates
