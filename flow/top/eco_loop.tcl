@@ -312,10 +312,15 @@ set_clock_uncertainty -hold  15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
 # A pass with slew misses buffers them and repairs setup by threshold
 # swaps, so that only the new buffers' nets and their neighbours' are
 # routed again. A pass without slew misses swaps thresholds and routes
-# nothing; should setup still miss after that, the next pass sizes too.
+# nothing, and its extracted figure is the repair's own. Only when such a
+# pass leaves setup missing does the next one size cells too, and since
+# its reroute moves setup again, a threshold pass follows it: in the loop
+# test on run top-eco-11's database, sizing predicted 20 ps of margin and
+# its check read -7.1 ps. Each pass takes 10 to 15 minutes; six at most.
 set ::footprint_by_geometry 1
 set pass 0
 set moves vt
+set last ""
 while {1} {
     if {$pass > 0} {
         write_db $round.odb
@@ -327,16 +332,21 @@ while {1} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set slews [sta::max_slew_violation_count]
     puts [format "Timing round 2 check %d: setup %.1f ps, %d slew violations" $pass $setup $slews]
-    if {($setup >= 0 && $slews == 0) || $pass >= 4} break
+    if {($setup >= 0 && $slews == 0) || $pass >= 6} break
     report_check_types -max_slew -violators
     report_checks -path_delay max -group_path_count 5 -format end -digits 1
     incr pass
-    if {$slews == 0 && $moves eq "vt"} {
+    if {$slews == 0 && $last ne "swap"} {
         threshold_round 2.$pass $round
-        set moves all
+        set last swap
     } else {
+        if {$last eq "swap"} { set moves all }
         repair_round 2.$pass slew 20 $moves
+        set last route
     }
+}
+if {$setup < 0 || $slews > 0} {
+    puts [format "Timing round 2 loop ends after %d passes with setup %.1f ps and %d slew violations" $pass $setup $slews]
 }
 
 # Third round in a session of its own at the fast corner
