@@ -25,6 +25,10 @@ endif
 # stages does not take the whole machine.
 SIGNOFF_JOBS ?= 8
 
+# --record renews runs/signoff.csv from the run, --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
+
 .PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift scan-shift-top reset-x \
         signoff signoff-tile signoff-top check-final flat-timing view-error ir-sum handoff
 
@@ -87,12 +91,12 @@ signoff: signoff-tile signoff-top scan-shift scan-shift-top reset-x check-final 
 handoff: top-final tile-views
 
 signoff-tile: tile-views handoff
-	signoff run signoff/tva_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tva_tile
+	signoff run signoff/tva_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tva_tile
 
 # The IR feed points follow the final grid, so they are written again first.
 signoff-top: signoff-tile top-final handoff
 	openroad -python -no_splash -exit scripts/power_sources.py $(TOP_FINAL) --toml signoff/tva.toml
-	signoff run signoff/tva.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tva
+	signoff run signoff/tva.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tva
 
 # Floorplan, scan and SLVT targets on both final databases
 check-final: signoff-top
