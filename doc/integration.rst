@@ -329,7 +329,8 @@ The views of the top are listed below.
      - ``write_timing_model`` on the final database with the corner's
        parasitics, the tiles' views of the same corner and the memories'
        typical views, with the clock propagated. One corner is written in
-       each session, from the ``func`` SDC without its driving cells.
+       each session, from the ``func`` SDC without its driving cells, with
+       the driving cell's slew set on ``clk``.
      - SS 0.63 V 100 C, FF 0.77 V 0 C
    * - Netlist
      - ``tva.v``, ``tva_pg.v``
@@ -366,10 +367,12 @@ read flat and through the view in the view check at SS, show their size.
 
 - The view's ``clk`` pin has no wire behind it. Flat, the clock port's
   driving cell reads 23.7 ps into the port's net, against 19.0 ps into
-  the view's pin, and the clock tree's first buffer sees a slower edge,
-  since every arc is scalar in the clock's slew. Together these make the
-  outputs' setup about 8 ps optimistic through the view at SS and about
-  2 ps at FF.
+  the view's pin. Every arc is scalar in the clock's slew, so the top's
+  view is written at the slew that the SDC's driving cell gives at
+  ``clk`` (read in a session of its own), not at an ideal edge. On the
+  views of run top-signoff-8, written at an ideal edge, the two effects
+  made the outputs' setup about 8 ps optimistic through the view at SS
+  and about 2 ps at FF.
 - A clock-to-output arc holds only the latest path. On ``res_data[0]``
   the view's arc at hold is 15 ps above the earliest path, so hold at the
   chip on ``res_*`` and ``trk_ready`` reads about 10 ps optimistic

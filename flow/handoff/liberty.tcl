@@ -21,6 +21,35 @@ set stream [open $copy w]
 puts $stream [join $lines \n]
 close $stream
 
+# Clock port slew under the SDC's driving cell
+# write_timing_model takes the clock port's slew as one value, and without
+# a driving cell that slew is zero, so every arc of the top's view missed
+# its clock tree's response to the slew at clk (outputs about 9 ps early at
+# SS, run top-signoff-8). A session of its own reads the full SDC and
+# writes that slew, which the view's session then sets on clk alone. The
+# tile's view keeps the ideal edge, since the top's H-tree drives its clk
+# and the tile pin margins were measured on views written so.
+if {[info exists ::env(HANDOFF_CLOCK_SLEW)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(HANDOFF_SPEF)
+    set port [get_ports clk]
+    set stream [open $::env(HANDOFF_CLOCK_SLEW) w]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            set slew [get_property $port slew_${side}_$edge]
+            if {![string is double -strict $slew] || $slew <= 0} {
+                puts "Liberty: clock port slew $side $edge is '$slew'"
+                exit 1
+            }
+            puts $stream "$side $edge $slew"
+        }
+    }
+    close $stream
+    exit
+}
+
 # The SDC's reference pin follows the arrivals it sees, so the parasitics
 # are in place before it is read, and read again afterwards for its loads.
 # The clock is propagated, so each arc carries the block's own insertion
@@ -29,6 +58,24 @@ set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
+
+if {$level eq "tva"} {
+    set slews $work/${name}_clock_slew.txt
+    file delete $slews
+    exec env HANDOFF_CLOCK_SLEW=$slews openroad -no_init -no_splash -threads 4 -exit \
+        [info script] >@ stdout 2>@ stderr
+    set count 0
+    foreach line [split [string trim [read_text $slews]] \n] {
+        lassign $line side edge slew
+        set_input_transition -$side -$edge $slew [get_ports clk]
+        puts [format "Liberty %s: clk %s %s slew %.2f ps" $name $side $edge $slew]
+        incr count
+    }
+    if {$count != 4} {
+        puts "Liberty $name: $count clock slews read from $slews"
+        exit 1
+    }
+}
 
 # write_timing_model sets the SDC's derates and output loads aside while it
 # builds the model, so the view is nominal: the user of the view applies the
