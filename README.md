@@ -18,39 +18,118 @@ with its hand-off views rebuilt and compared, and its figures recorded
 (run tile-signoff-7). The committed views are those of these runs.
 
 The top built by the flow of commits 9592429 to 84b6951 (runs top-eco-9
-and top-signoff-8) has lost the step between the H-tree's halves (4.3 ps
-at SS, was 17.8 ps), but failed sign-off with -21.9 ps of setup and six
-slew violations at SS, and flat timing with -41.7 ps of setup and 103.7 ps
-of skew. Its register tree arrives 41.5 ps after the tiles' registers,
+and top-signoff-8) failed sign-off with -21.9 ps of setup and six slew
+violations at SS, and flat timing with -41.7 ps of setup and 103.7 ps of
+skew. Its register tree arrived 41.5 ps after the tiles' registers,
 because the tree stage aimed it on placement wires, on which the routed
-H-tree reads 34.3 ps slow, and its timing pass judged nothing after its
-second round. Commit 6d2c369 takes the measured 34.3 ps off the register
-tree's target and makes the timing pass repeat until slew and setup are
-met at SS.
+H-tree reads 34.3 ps slow. Commit 6d2c369 takes that offset off the
+register tree's target and makes the timing pass repeat on extracted
+wires until slew and setup are met at SS. The rebuild (run top-eco-10)
+read setup -3.7 ps at global route (-10.4 ps before), but its timing pass
+did not converge (runs top-eco-10 and top-eco-11), since each reroute of
+the changed nets moved the worst setup slack by up to 45 ps from the
+repair's own figure. Threshold swaps made by `swapMaster` keep every
+wire, and the extracted figure after them equals the repair's. Commits
+97dec59 to 42e81dc make the loop a stage of its own that repairs setup by
+such swaps wherever no slew is missed, and follows every sizing pass with
+one.
 
-The rebuild with that fix (run top-eco-10) put in one register tree
-buffer instead of three and read setup -3.7 ps and hold +14.2 ps at
-global route (-10.4 and -4.2 ps before), with a clean detailed route. Its
-timing pass did not converge, nor did it with the repairs of commits
-585f318 and 25e851a (run top-eco-11): each reroute of the changed nets
-moved the worst setup slack by up to 45 ps from the repair's own figure.
-Threshold swaps keep every cell's outline, and, made by `swapMaster`,
-every wire. On the database of run top-eco-11's first loop check, five
-swaps took setup from -24.8 to +6.3 ps, and the figure extracted after
-them equalled the repair's own. Commits 97dec59 to 7d8157d make the loop
-a stage of its own on the second round's saved result, repair setup
-there by such swaps where no slew is missed, and give the scan output
-ports BUFx12f drivers. The top is being built again from synthesis with
-this flow (run top-eco-12); its stages up to the ECO came out bit for
-bit those of run top-eco-10. That build had not reached the loop at
-the time of this README, so this top has no final database or sign-off.
+The machine's build folder was lost, and both levels were built again
+from an empty folder with this flow (run top-eco-13). Every stage gave
+the figures of run top-eco-10, and the timing pass's second round wrote
+a database bit for bit equal to that of run top-eco-11. The loop stage
+read -24.8 ps of setup and 7 slew misses at its first check, as in the
+test on that database, and was in its first slew pass at the time of
+this README, so this top has no final database or sign-off.
+
 The top's image above is that of run top-signoff-8. The RTL is frozen at
 commit bdd06fc.
 
+## Targets and results
+
+The table gives each target as the requirements state it against the
+figure of the last signed-off databases and the run and commit that gave
+it. Runs tile-signoff-6 and top-signoff-7 were made at commit f714678, run
+tile-signoff-7 at f175933, and run top-view-error-1 reads the databases of
+run top-signoff-7 with the flat script of commit f03365f. The top of the
+current flow has no sign-off yet; its last sign-off run (top-signoff-8)
+read setup -21.9 ps at SS, for the cause given above.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-7, f714678 |
+| Bench runs | all pass | 12 of 12 | top-signoff-7, f714678 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-7, f714678 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-7, f175933 |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-7, f714678 |
+| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-7, f175933 |
+| Cells of both levels | about 447,000 | 379,014 after layout; three lanes a tile was the sizing choice at first synthesis | top-signoff-7, f714678 |
+| Top die | roughly 2.5:1, channels of 10 um at most | 554.7 x 250.6 um (2.214:1), because the memories stand upright in a 60.48 um band; channels 9.72 um | top-signoff-7, f714678 |
+| Die area goals | tile at most 5,300 um2, top at most 139,500 um2 | 5,292.5 um2, 138,982.6 um2 | tile-signoff-7, top-signoff-7 |
+| SLVT share | at most 25% | tile 13.9%, top 9.9% | top-signoff-7, f714678 |
+| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-7, f714678 |
+| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-7, f175933 |
+| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-7, f175933 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-7, f175933 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-7, f714678 |
+| Top setup at SS, routed | not negative | +5.0 ps | top-signoff-7, f714678 |
+| Top hold, routed | not negative | +5.0 ps FF | top-signoff-7, f714678 |
+| Clock slew at registers | at most 60 ps | 47.6 ps | top-signoff-7, f714678 |
+| Clock to tile pins | at most 360 ps | 291.4 to 317.2 ps at SS | top-signoff-7, f714678 |
+| Port registers from their mean | at most 25 ps | 7.5 ps SS, 7.2 ps FF | top-signoff-7, f714678 |
+| Top DRC, LVS, router markers | none | none | top-signoff-7, f714678 |
+| Static IR drop, worst rail over the block | at most 2% in the top, 3% summed at a tile | band 1.34% (VDD); at the tiles 0.78% VDD and 0.62% VSS summed | top-signoff-7, f714678 |
+| Flat setup and hold, both levels | not negative | **-1.2 ps setup SS**, +5.0 ps hold FF | top-view-error-1, f03365f |
+| Insertion and skew, both levels | 595 ps and 100 ps | 556.4 ps and 95.9 ps at SS | top-view-error-1, f03365f |
+| Power, sustained workload | not budgeted | 175.6 mW, 162.0 mW of it in tiles and memories | top-signoff-7, f714678 |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, memory wrappers and behavioural memory models |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking testbench |
+| `doc/` | specification, interface, design review, verification plan |
+| `flow/` | OpenROAD-flow-scripts settings, constraints and Tcl hooks of the tile, the top and both |
+| `scripts/` | floorplan and scan checks, integration steps |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off of both
+levels), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog and KLayout, and ImageMagick to scale
+the layout pictures. `.ci/run` installs make, Python, Tcl and git
+where they are missing and stops on any other missing tool.
+
+## Test command
+
+`make ci` runs the integration steps: the testbench, coverage and mutant
+analysis under `signoff`, the tile through placement, the early constraint
+checks of both levels, the floorplan and scan checks, the scan shift
+simulation of the tile and the four-state reset check. `.ci/run` calls it.
+
+Other targets: `make tile-views`, `make top-route`, `make top-eco`,
+`make top-eco-timing`, `make top-eco-loop`, `make top-final`, `make scan-shift-top`,
+`make function`, `make early`, `make checks`, `make handoff` (every
+hand-off view of both levels into `build/handoff/` with a manifest) and
+`make handoff-views` (renews the committed LEF and Liberty under
+`views/`). `make -k signoff` rebuilds both levels from the RTL to GDS,
+builds the hand-off views, runs `signoff` on each level, and then the own
+checks across them: scan shift of both levels, reset-X, the floorplan,
+scan and SLVT checks of both final databases, flat timing of both levels
+in both modes at SS and FF, the tile views' error at every tile pin
+(`make view-error`), the top's views against flat timing and its LEF
+against the database (`make check-view`), and the IR sum.
+
 `make -k signoff` refuses `-j`: each stage sets its own thread count.
 Pin `TOP_LATE_CORES` and `SIGNOFF_JOBS` on the command line; runs repeat
-figure for figure at fixed counts. Each stage of both levels keeps a hash
-of its inputs' content and runs again only when that changes. The top's
+figure for figure at fixed counts. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` from both levels' runs, and `SIGNOFF_FLAGS=--release`
+applies the release bars. Each stage of both levels keeps a hash of its
+inputs' content and runs again only when that changes. The top's
 synthesis hashes `flow/top/top.mk`, so its stages from the clock tree on
 stand in `flow/top/late.mk`, whose recipes are not hashed: a changed
 recipe there needs its stage's stamp under `build/top` removed.
@@ -58,14 +137,11 @@ recipe there needs its stage's stamp under `build/top` removed.
 The signed-off figures above come from `make -k signoff TOP_LATE_CORES=12
 SIGNOFF_JOBS=8` at commit f714678 (runs tile-signoff-6 and top-signoff-7),
 on stages built by the same command at commit 6dc8768 from an empty build
-folder (runs tile-signoff-5, top-eco-8 and top-signoff-6). A `make -k
-signoff` from an empty folder at commit 84b6951 and `TOP_LATE_CORES=12`
-wrote databases bit for bit equal to those of run top-eco-9, whose stages
-had run at 4 to 12 threads; the same build went on at commits 6d2c369 and
-ee71437 as run top-eco-10, and stopped in the top's timing pass. In the
-same folder the timing pass ran again at commit 73b40b5 (run top-eco-11),
-and the top was started again from synthesis at commit 78a169d (run
-top-eco-12), with the tile's stages left as they were.
+folder (runs tile-signoff-5, top-eco-8 and top-signoff-6). Empty-folder
+builds at commit 84b6951 (run top-eco-10's folder) and at 84f1f1e (run
+top-eco-13, on another machine) wrote the same figures stage by stage,
+and the second round of the timing pass the same database, bit for bit,
+as run top-eco-11.
 
 ## Closed and open
 
