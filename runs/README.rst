@@ -58,6 +58,9 @@ route are read with both corners in one session.
    top-eco-10            top, L=3   grt       -3.7          -3.7       +14.2     0      n/a             top-eco-10.rst
    top-eco-10            top, L=3   eco       +4.1          n/a        n/a       0      n/a             top-eco-10.rst
    top-eco-11            top, L=3   eco       -24.8         n/a        n/a       0      n/a             top-eco-11.rst
+   top-eco-12            top, L=3   eco       +5.1          n/a        +8.2      0      n/a             top-eco-12.rst
+   top-eco-13            top, L=3   grt       -3.7          -3.7       +14.2     0      n/a             top-eco-13.rst
+   top-eco-13            top, L=3   eco       -5.6          n/a        n/a       0      n/a             top-eco-13.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

@@ -38,3 +38,7 @@ The figures of these stages are therefore those of run top-eco-10.
 
 The timing pass's two rounds (running at the time of this record), the
 loop stage, the final stage and sign-off.
+
+The run was stopped in the timing pass's first round, and its build
+folder was later lost with its machine. Run top-eco-13 built both levels
+again from an empty folder.

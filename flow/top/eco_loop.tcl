@@ -316,7 +316,8 @@ set_clock_uncertainty -hold  15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
 # pass leaves setup missing does the next one size cells too, and since
 # its reroute moves setup again, a threshold pass follows it: in the loop
 # test on run top-eco-11's database, sizing predicted 20 ps of margin and
-# its check read -7.1 ps. Each pass takes 10 to 15 minutes; six at most.
+# its check read -7.1 ps. A pass that routes again took about 50 minutes
+# in run top-eco-13, most of it in the router's first pass; six at most.
 set ::footprint_by_geometry 1
 set pass 0
 set moves vt

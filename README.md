@@ -39,8 +39,12 @@ from an empty folder with this flow (run top-eco-13). Every stage gave
 the figures of run top-eco-10, and the timing pass's second round wrote
 a database bit for bit equal to that of run top-eco-11. The loop stage
 read -24.8 ps of setup and 7 slew misses at its first check, as in the
-test on that database, and was in its first slew pass at the time of
-this README, so this top has no final database or sign-off.
+test on that database. Its first pass buffered the loads near the slew
+limit and swapped thresholds to a predicted +20.1 ps, and after routing
+the changed nets its second check read -5.6 ps with two slew misses.
+The run was stopped in the second pass's detailed route, so this top has
+no final database or sign-off. A pass that routes again took about 50
+minutes.
 
 The top's image above is that of run top-signoff-8. The RTL is frozen at
 commit bdd06fc.
@@ -173,10 +177,10 @@ Open, listed in `signoff/pending`:
 
 - top sign-off at SS: setup -21.9 ps into a tile input and six pins over
   the 320 ps slew limit (run top-signoff-8), with the causes and fixes
-  given above; the rebuilds with the fixes (runs top-eco-10 and
-  top-eco-11) have not reached sign-off, and the loop stage of commits
-  97dec59 to 7d8157d has run only as a test on run top-eco-11's saved
-  database (run record top-eco-11, section 4)
+  given above; the rebuilds with the fixes (runs top-eco-10, top-eco-11
+  and top-eco-13) have not reached sign-off, and the loop stage read
+  -5.6 ps and two slew misses at its second check when run top-eco-13
+  was stopped
 - flat timing over both levels: setup -41.7 ps at SS and skew 103.7 ps
   (run top-signoff-8), from the same clock offset; hold +4.9 ps at FF
 - the top's view check (`make check-view`): the setup and hold arcs of
@@ -184,7 +188,9 @@ Open, listed in `signoff/pending`:
   track inputs, `res_ready` and `rst_n` within 4 ps of flat, but 538 of
   854 port checks stay more than 5 ps off at SS (median +8.8 ps), from long
   scan port nets, arcs scalar in clock slew, and clock-to-output arcs that
-  hold only the latest path (output hold about 10 ps optimistic)
+  hold only the latest path (output hold about 10 ps optimistic); the
+  view is now written at the driving cell's clock slew (commit 96b89fb),
+  which has not yet run on a final top
 - no `make -k signoff` from an empty folder has run to the end with the
   current flow, and release 1.0 has not been made
 
