@@ -226,5 +226,10 @@ Weaknesses:
   rerouting; the ports' placement is the cause and stays as it is.
 - the late stages' recipes in `flow/top/late.mk` are not part of any
   stage's hash
+- a build from an empty folder is long: in run top-eco-13 the tile took
+  34 minutes, the top from floorplan to its ECO 2 hours 20 minutes, the
+  timing pass's two rounds 1 hour 50 minutes, and each pass of the loop
+  that routes again about 50 minutes, before the final stage and the
+  sign-off of both levels
 - the memories have only typical timing views, so top figures near them
   are estimates
