@@ -61,6 +61,12 @@ route are read with both corners in one session.
    top-eco-12            top, L=3   eco       +5.1          n/a        +8.2      0      n/a             top-eco-12.rst
    top-eco-13            top, L=3   grt       -3.7          -3.7       +14.2     0      n/a             top-eco-13.rst
    top-eco-13            top, L=3   eco       -5.6          n/a        n/a       0      n/a             top-eco-13.rst
+   top-eco-14            top, L=3   eco       +15.4         n/a        +2.0 FF   0      n/a             top-eco-14.rst
+   top-eco-14            top, L=3   final     +20.2         0.0        +5.8 FF   0      n/a             top-eco-14.rst
+   tile-signoff-8        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-10.rst
+   top-signoff-9         top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-10.rst
+   tile-signoff-9        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-10.rst
+   top-signoff-10        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-10.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -78,10 +84,12 @@ ImageMagick:
 
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
-and ``top-eco.png`` from ``6_final.odb`` of run top-signoff-8.
-``top-signoff-8-paths.txt`` and ``tile-signoff-7-paths.txt`` hold the
-worst path of each mode at SS (setup) and FF (hold) from those runs'
-sign-off reports, cut out by ``scripts/path_excerpt.sh``.
+and ``top-eco.png`` from ``6_final.odb`` of run top-eco-14, the top of
+run top-signoff-10. ``top-signoff-10-paths.txt`` and
+``tile-signoff-9-paths.txt`` (and those of runs top-signoff-8 and
+tile-signoff-7) hold the worst path of each mode at SS (setup) and FF
+(hold) from those runs' sign-off reports, cut out by
+``scripts/path_excerpt.sh``.
 The tile's pictures come from ``flow/tile/image.py``.
 
 3 Rebuild of the tile

@@ -9,83 +9,66 @@ trailer. The top, `tva`, holds eight SRAMs, the loader, sequencer, hub and
 streamer in a central band between two rows of eight hardened tiles,
 `tva_tile`, of three lanes each.
 
-![Routed top after its ECO](runs/top-eco.png)
+![Final top of run top-eco-14](runs/top-eco.png)
 
-The block is **not signed off**. The last signed-off databases are those
-of runs tile-signoff-6 and top-signoff-7 (`make -k signoff` at commit
-f714678), where both levels gave SIGNOFF PASS; the tile gave it again
-with its hand-off views rebuilt and compared, and its figures recorded
-(run tile-signoff-7). The committed views are those of these runs.
+Both levels are signed off: runs tile-signoff-9 and top-signoff-10 gave
+SIGNOFF PASS (`make -k signoff TOP_LATE_CORES=12 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` at commit 7eaa05f, which also renewed
+`runs/signoff.csv`). The tile is that of run top-eco-13, built from an
+empty folder; the top is that of run top-eco-14. The top's setup at SS is
++20.2 ps and its hold at FF +6.9 ps. Flat timing over both levels passed
+in func mode at SS and FF (setup +1.1 ps, hold +6.1 ps, skew 72.4 ps at
+SS), the first flat pass with the current flow. The committed views are
+those of these runs.
 
-The top built by the flow of commits 9592429 to 84b6951 (runs top-eco-9
-and top-signoff-8) failed sign-off with -21.9 ps of setup and six slew
-violations at SS, and flat timing with -41.7 ps of setup and 103.7 ps of
-skew. Its register tree arrived 41.5 ps after the tiles' registers,
-because the tree stage aimed it on placement wires, on which the routed
-H-tree reads 34.3 ps slow. Commit 6d2c369 takes that offset off the
-register tree's target and makes the timing pass repeat on extracted
-wires until slew and setup are met at SS. The rebuild (run top-eco-10)
-read setup -3.7 ps at global route (-10.4 ps before), but its timing pass
-did not converge (runs top-eco-10 and top-eco-11), since each reroute of
-the changed nets moved the worst setup slack by up to 45 ps from the
-repair's own figure. Threshold swaps made by `swapMaster` keep every
-wire, and the extracted figure after them equals the repair's. Commits
-97dec59 to 42e81dc make the loop a stage of its own that repairs setup by
-such swaps wherever no slew is missed, and follows every sizing pass with
-one.
+The top of these runs was built from an empty folder in run top-eco-13
+and finished in run top-eco-14 from that run's stamps. Its register tree
+now arrives with the tiles' registers (4.1 ps apart at SS, 41.5 ps in run
+top-signoff-8), since the tree stage takes the H-tree's routing offset
+off its target (commit 6d2c369). Its timing pass repeats on extracted
+wires: the loop stage met setup and slew at SS after two slew passes
+(-24.8, -5.6, then +15.4 ps), and a hold round at FF followed. Each
+pass that routes again lands below its own figure (25.7 ps in the first
+pass), because the pass's legalization moves cells that it did not
+change, and their nets are routed again (section 3 of run top-eco-14).
 
-The machine's build folder was lost, and both levels were built again
-from an empty folder with this flow (run top-eco-13). Every stage gave
-the figures of run top-eco-10, and the timing pass's second round wrote
-a database bit for bit equal to that of run top-eco-11. The loop stage
-read -24.8 ps of setup and 7 slew misses at its first check, as in the
-test on that database. Its first pass buffered the loads near the slew
-limit and swapped thresholds to a predicted +20.1 ps, and after routing
-the changed nets its second check read -5.6 ps with two slew misses.
-The run was stopped in the second pass's detailed route, so this top has
-no final database or sign-off. A pass that routes again took about 50
-minutes.
-
-The top's image above is that of run top-signoff-8. The RTL is frozen at
-commit bdd06fc.
+The RTL is frozen at commit bdd06fc.
 
 ## Targets and results
 
 The table gives each target as the requirements state it against the
-figure of the last signed-off databases and the run and commit that gave
-it. Runs tile-signoff-6 and top-signoff-7 were made at commit f714678, run
-tile-signoff-7 at f175933, and run top-view-error-1 reads the databases of
-run top-signoff-7 with the flat script of commit f03365f. The top of the
-current flow has no sign-off yet; its last sign-off run (top-signoff-8)
-read setup -21.9 ps at SS, for the cause given above.
+figure of the signed-off databases and the run that gave it. Runs
+tile-signoff-9 and top-signoff-10 were made at commit 7eaa05f, on the
+tile of run top-eco-13 and the top of run top-eco-14; the flat figures
+come from the own checks of the same make.
 
-| Target | Requirement | Measured | Run, commit |
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-7, f714678 |
-| Bench runs | all pass | 12 of 12 | top-signoff-7, f714678 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-7, f714678 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-7, f175933 |
-| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-7, f714678 |
-| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-7, f175933 |
-| Cells of both levels | about 447,000 | 379,014 after layout; three lanes a tile was the sizing choice at first synthesis | top-signoff-7, f714678 |
-| Top die | roughly 2.5:1, channels of 10 um at most | 554.7 x 250.6 um (2.214:1), because the memories stand upright in a 60.48 um band; channels 9.72 um | top-signoff-7, f714678 |
-| Die area goals | tile at most 5,300 um2, top at most 139,500 um2 | 5,292.5 um2, 138,982.6 um2 | tile-signoff-7, top-signoff-7 |
-| SLVT share | at most 25% | tile 13.9%, top 9.9% | top-signoff-7, f714678 |
-| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-7, f714678 |
-| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-7, f175933 |
-| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-7, f175933 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-7, f175933 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-7, f714678 |
-| Top setup at SS, routed | not negative | +5.0 ps | top-signoff-7, f714678 |
-| Top hold, routed | not negative | +5.0 ps FF | top-signoff-7, f714678 |
-| Clock slew at registers | at most 60 ps | 47.6 ps | top-signoff-7, f714678 |
-| Clock to tile pins | at most 360 ps | 291.4 to 317.2 ps at SS | top-signoff-7, f714678 |
-| Port registers from their mean | at most 25 ps | 7.5 ps SS, 7.2 ps FF | top-signoff-7, f714678 |
-| Top DRC, LVS, router markers | none | none | top-signoff-7, f714678 |
-| Static IR drop, worst rail over the block | at most 2% in the top, 3% summed at a tile | band 1.34% (VDD); at the tiles 0.78% VDD and 0.62% VSS summed | top-signoff-7, f714678 |
-| Flat setup and hold, both levels | not negative | **-1.2 ps setup SS**, +5.0 ps hold FF | top-view-error-1, f03365f |
-| Insertion and skew, both levels | 595 ps and 100 ps | 556.4 ps and 95.9 ps at SS | top-view-error-1, f03365f |
-| Power, sustained workload | not budgeted | 175.6 mW, 162.0 mW of it in tiles and memories | top-signoff-7, f714678 |
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-10 |
+| Bench runs | all pass | 12 of 12 | top-signoff-10 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-10 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-9 |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-10 |
+| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-9 |
+| Cells of both levels | about 447,000 | 379,014 after layout; three lanes a tile was the sizing choice at first synthesis | top-signoff-10 |
+| Top die | roughly 2.5:1, channels of 10 um at most | 554.7 x 250.6 um (2.214:1), because the memories stand upright in a 60.48 um band; channels 9.72 um | top-signoff-10 |
+| Die area goals | tile at most 5,300 um2, top at most 139,500 um2 | 5,292.5 um2, 138,982.6 um2 | tile-signoff-9, top-signoff-10 |
+| SLVT share | at most 25% | tile 13.9%, top 11.2% | top-signoff-10 |
+| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-10 |
+| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-9 |
+| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-9 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-9 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-10 |
+| Top setup at SS, routed | not negative | +20.2 ps | top-signoff-10 |
+| Top hold, routed | not negative | +6.9 ps FF | top-signoff-10 |
+| Clock slew at registers | at most 60 ps | 59.1 ps | top-signoff-10 |
+| Clock to tile pins | at most 360 ps | 287.2 to 296.3 ps at SS | top-signoff-10 |
+| Port registers from their mean | at most 25 ps | 5.2 ps SS, 4.3 ps FF | top-signoff-10 |
+| Top DRC, LVS, router markers | none | none | top-signoff-10 |
+| Static IR drop, worst rail over the block | at most 2% in the top, 3% summed at a tile | band 1.34%; at the tiles 0.70% VDD and 0.62% VSS summed | top-signoff-10 |
+| Flat setup and hold, both levels | not negative | +1.1 ps setup SS, +6.1 ps hold FF | top-signoff-10 |
+| Insertion and skew, both levels | 595 ps and 100 ps | 518.9 ps and 72.4 ps at SS | top-signoff-10 |
+| Power, sustained workload | not budgeted | 175.5 mW, 162.0 mW of it in tiles and memories | top-signoff-10 |
 
 ## Layout of the repository
 
@@ -139,13 +122,14 @@ stand in `flow/top/late.mk`, whose recipes are not hashed: a changed
 recipe there needs its stage's stamp under `build/top` removed.
 
 The signed-off figures above come from `make -k signoff TOP_LATE_CORES=12
-SIGNOFF_JOBS=8` at commit f714678 (runs tile-signoff-6 and top-signoff-7),
-on stages built by the same command at commit 6dc8768 from an empty build
-folder (runs tile-signoff-5, top-eco-8 and top-signoff-6). Empty-folder
-builds at commit 84b6951 (run top-eco-10's folder) and at 84f1f1e (run
-top-eco-13, on another machine) wrote the same figures stage by stage,
-and the second round of the timing pass the same database, bit for bit,
-as run top-eco-11.
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` at commit 7eaa05f (runs
+tile-signoff-9 and top-signoff-10). Its stages were found unchanged from
+those that the same command built at commit e084ab5 in run top-eco-14,
+which went on from the stamps of run top-eco-13 (an empty-folder build at
+84f1f1e, stopped in the loop stage). Empty-folder builds at commits
+84b6951 and 84f1f1e, on two machines, wrote the same figures stage by
+stage, and the second round of the timing pass the same database, bit for
+bit.
 
 ## Closed and open
 
@@ -159,11 +143,15 @@ Closed:
   met at both levels
 - tile: clock tree, routing, GDS, views written one corner a session, and
   a whole sign-off run with SIGNOFF PASS, its views rebuilt and compared
-  and its figures recorded (run tile-signoff-7)
+  and its figures recorded (run tile-signoff-9)
 - top: floorplan with a 60.48 um band, scan chains, a placed trunk and
   H-tree in the strip of rows below the memories, port registers on
-  mirror-image branches, routing, ECO, a timing pass in three rounds, GDS
-  and SIGNOFF PASS on the flow of commit f714678 (run top-signoff-7)
+  mirror-image branches, a register tree aimed with the H-tree's routing
+  offset, routing, ECO, a timing pass in two rounds and a loop on
+  extracted wires, a hold round at FF, GDS, and SIGNOFF PASS with its
+  figures recorded (run top-signoff-10)
+- flat timing over both levels in func and shift mode at SS and FF
+  (run top-signoff-10)
 - hand-off views of both levels built by `make handoff`, LEF and Liberty
   committed under `views/` and compared at sign-off
 - own checks: floorplan, scan and SLVT of both levels, shift simulation of
@@ -175,24 +163,24 @@ Closed:
 
 Open, listed in `signoff/pending`:
 
-- top sign-off at SS: setup -21.9 ps into a tile input and six pins over
-  the 320 ps slew limit (run top-signoff-8), with the causes and fixes
-  given above; the rebuilds with the fixes (runs top-eco-10, top-eco-11
-  and top-eco-13) have not reached sign-off, and the loop stage read
-  -5.6 ps and two slew misses at its second check when run top-eco-13
-  was stopped
-- flat timing over both levels: setup -41.7 ps at SS and skew 103.7 ps
-  (run top-signoff-8), from the same clock offset; hold +4.9 ps at FF
-- the top's view check (`make check-view`): the setup and hold arcs of
-  the top's Liberty now carry the block's own derates, which brought the
-  track inputs, `res_ready` and `rst_n` within 4 ps of flat, but 538 of
-  854 port checks stay more than 5 ps off at SS (median +8.8 ps), from long
-  scan port nets, arcs scalar in clock slew, and clock-to-output arcs that
-  hold only the latest path (output hold about 10 ps optimistic); the
-  view is now written at the driving cell's clock slew (commit 96b89fb),
-  which has not yet run on a final top
-- no `make -k signoff` from an empty folder has run to the end with the
-  current flow, and release 1.0 has not been made
+- the top's view check (`make check-view`) fails: 692 of 854 port checks
+  are more than 5 ps off flat at SS and 461 at FF (run top-signoff-10),
+  and `scan_en` reads no value through the view. Writing the view at the
+  clock slew of the SDC's driving cell (commit 96b89fb) brought the
+  outputs' setup within 1.6 ps of flat, but moved the track inputs,
+  `res_ready` and `rst_n` from within 4 ps to 7 to 8 ps off, and output
+  hold through the view now reads 19 ps optimistic at SS. write_timing_model
+  counts that slew into every arc, so the change is to be taken back. The
+  long scan port nets stay 12 to 25 ps off.
+
+Not done:
+
+- one `make -k signoff` from an empty folder in one piece: the signed-off
+  databases come from run top-eco-13 (from an empty folder, stopped in the
+  loop stage) and the same build folder's stamps in run top-eco-14, with
+  no stage's inputs changed in between but the loop's comment; a build
+  from an empty folder takes longer than one session (below)
+- release 1.0 (the view check above is open)
 
 Weaknesses:
 
@@ -200,9 +188,17 @@ Weaknesses:
   slack figure is optimistic until the next extraction
 - the ECO's first two rounds load both corners in one session, and only
   the third round judges hold at the fast corner alone
-- the last signed-off top has 5.0 ps of setup margin at SS and 5.0 ps of
-  hold at FF, and its skew over both levels has 4.1 ps left, set by the
-  top's own register tree (428 to 524 ps at SS), not by the tiles
+- the signed-off top has +6.9 ps of hold at FF and +1.1 ps of flat setup
+  at SS, on the tile's own broadcast path (`norm_t_probability` into
+  `term_t`, +1.0 ps in the tile alone); the clock slew at the top's
+  registers is 59.1 ps against 60 ps (47.6 ps in run top-signoff-7), and
+  why it rose has not been read
+- the loop's legalization moves cells that a pass did not change, and
+  every net of a moved cell is routed again: 482 nets for 11 buffers and
+  40 resized cells in the first pass of run top-eco-14, which read 25.7 ps
+  below its own figure. With unchanged cells locked the same pass moved
+  48 cells and would route 106 nets (placement only, not routed or timed;
+  run top-eco-14, section 3). That change is not in the flow.
 - the tile pin margins of the ECO come from one layout's measured error;
   the same pin differs by up to 53 ps between the sixteen copies
 - one ECO attempt at 10 threads stopped on a pin without an access point
@@ -227,9 +223,11 @@ Weaknesses:
 - the late stages' recipes in `flow/top/late.mk` are not part of any
   stage's hash
 - a build from an empty folder is long: in run top-eco-13 the tile took
-  34 minutes, the top from floorplan to its ECO 2 hours 20 minutes, the
-  timing pass's two rounds 1 hour 50 minutes, and each pass of the loop
-  that routes again about 50 minutes, before the final stage and the
-  sign-off of both levels
+  34 minutes, the top from floorplan to its ECO 2 hours 20 minutes and the
+  timing pass's two rounds 1 hour 50 minutes; in run top-eco-14 the loop
+  took 1 hour 29 minutes, its hold round 55 minutes (8 nets routed again,
+  most of it in the router's first pass over the die), the final stage and
+  views 9 minutes, and the sign-off of both levels with the own checks
+  about 1 hour (top drc 34 minutes), about 9 hours in all
 - the memories have only typical timing views, so top figures near them
   are estimates
