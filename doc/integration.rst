@@ -326,11 +326,11 @@ The views of the top are listed below.
      - none
    * - Timing model
      - ``tva_ss.lib``, ``tva_ff.lib``
-     - ``write_timing_model`` on the final database with the corner's
-       parasitics, the tiles' views of the same corner and the memories'
-       typical views, with the clock propagated. One corner is written in
-       each session, from the ``func`` SDC without its driving cells, with
-       the driving cell's slew set on ``clk``.
+     - ``write_timing_model`` on the final database gives the pins, their
+       capacitances, the tables' load steps and the clock tree arcs. Every
+       setup, hold and clock-to-output arc is then set from the flat timing
+       of both levels at the same corner (below). One corner in each
+       session.
      - SS 0.63 V 100 C, FF 0.77 V 0 C
    * - Netlist
      - ``tva.v``, ``tva_pg.v``
@@ -351,47 +351,70 @@ The views of the top are listed below.
 
 The Liberty views are written one corner in each session because, with
 several corners loaded, ``write_timing_model`` gave the fast view the slow
-delays. The driving cells are left out because ``write_timing_model``
-counts an input's driving cell into every arc of the model, that of
-``clk`` too. ``write_timing_model`` sets the SDC's derates aside, so the
-delay arcs (clock to output, clock tree path) are nominal, and the chip
-applies its on-chip variation to them as to any other cell. The chip's
-derates never reach setup and hold arcs, so each input's setup and hold
-arcs of the top carry the slack that the block's own derates take inside
-it, measured port by port in the same session from a zero input delay.
-The tile's views stay nominal.
+delays. The model is written from the ``func`` SDC without its driving
+cells, because ``write_timing_model`` counts an input's driving cell into
+every arc, that of ``clk`` too, and with the clock propagated.
 
-Three limits of these views remain, and the chip must allow for them.
-The paths of run top-signoff-8 to ``res_data[0]`` and ``scan_out[0]``,
-read flat and through the view in the view check at SS, show their size.
+The model alone missed flat timing at the top's ports by up to 48 ps
+(run top-signoff-10), for three reasons: it reads the tiles through their
+views, it starts from an ideal edge at ``clk`` and at every input, and it
+keeps only the latest path to each output. The top's arcs are therefore
+set from a flat reading of both levels (``flow/handoff/characterize.tcl``):
+the hand-off netlists and parasitics of the top and of the tile, the
+``func`` constraints of sign-off with ``scan_en`` held low, every input
+delay at zero from the clock and no clock uncertainty. From that reading,
+at the driving cells and loads of the constraints
+(``flow/handoff/liberty_arcs.py``):
 
-- The view's ``clk`` pin has no wire behind it. Flat, the clock port's
-  driving cell reads 23.7 ps into the port's net, against 19.0 ps into
-  the view's pin. Every arc is scalar in the clock's slew, so the top's
-  view is written at the slew that the SDC's driving cell gives at
-  ``clk`` (read in a session of its own), not at an ideal edge. On the
-  views of run top-signoff-8, written at an ideal edge, the two effects
-  made the outputs' setup about 8 ps optimistic through the view at SS
-  and about 2 ps at FF.
-- A clock-to-output arc holds only the latest path. On ``res_data[0]``
-  the view's arc at hold is 15 ps above the earliest path, so hold at the
-  chip on ``res_*`` and ``trk_ready`` reads about 10 ps optimistic
-  through the view, at both corners.
-- The scan ports have long nets inside the block: ``scan_out[0]`` has
-  54 ps of wire delay between its last buffer and the port, where its
-  slew is 226 ps at SS. The view lumps such nets into the pin's
-  capacitance, so the scan ports' figures through the view differ from
-  flat by up to 48 ps. On a later build (run top-eco-10, before its
-  final stage) 15 ``scan_out`` ports read over 320 ps of slew at SS with
-  a load of 10 fF, the worst 424 ps. The ports lie on the die's top and
+- each input's setup and hold arcs, for rising and falling data, are the
+  requirement that gives the flat slack, counted from the clock edge at
+  the view's ``clk`` pin. They hold the block's own derates, which the
+  chip's derates never reach;
+- each output's clock-to-output tables keep the model's steps over the
+  load and are moved to the flat latest arrival at the port's load,
+  divided by the late cell derate, so the chip's derates on the view's
+  delay arcs give the flat figure back;
+- each output has a second clock-to-output arc, moved in the same way to
+  the flat earliest arrival, which a timer takes for hold. It carries
+  ``sdf_cond : "earliest_path"``, because OpenSTA keeps only one of two
+  arcs that are alike in pins, role and conditions. The condition names
+  no pin and holds no timing condition.
+
+A Liberty pin holds its net as one capacitance, so the chip's timer drives
+the view's pins with no wire behind them, and its driving cell's delay
+differs from the flat one: at ``clk`` 19.0 ps into the view's pin against
+23.7 ps into the port's net at SS. That delay is read in a session of its
+own (``flow/handoff/drivers.tcl``), with the driving cell, clock and
+derates of the constraints, and taken out of every arc.
+
+``scan_en`` is held low in this mode, so it starts no path. Its arcs are
+the model's, from the flow's view of the SDC, which leaves it free.
+
+The view is exact only at the port conditions of the constraints, and the
+chip must allow for that:
+
+- The arcs hold for ``BUFx4_ASAP7_75t_R`` driving every input and for
+  4 fF on ``trk_ready`` and 10 fF on the other outputs. The setup and
+  hold arcs are single values, so an input edge slower than that driver
+  gives, or a long port net, changes the requirement inside the block and
+  the view does not follow. The scan ports have the longest nets:
+  ``scan_in[0]`` takes 13.0 fF and its edge slows from 50 to 109 ps along
+  the net at SS.
+- Away from the specified loads, the clock-to-output tables follow the
+  model's steps, which were timed through the tiles' views.
+- The clock tree arcs on ``clk`` (insertion delay) are the model's,
+  timed through the tiles' views.
+- The scan outputs have long nets inside the block: ``scan_out[0]`` has
+  47 ps of wire delay between its last buffer and the port, where its
+  slew is 202 ps at SS with 10 fF. The ports lie on the die's top and
   bottom edges, about 100 um from their drivers in the band, and no cell
   row lies between the tiles, so no buffer can stand next to them. The
-  timing pass gives each output port over 288 ps a BUFx12f driver; on the
-  database of run top-eco-11's first loop check that left one port over
-  288 ps (``scan_out[12]``, 317.6 ps) before rerouting. The chip should
-  allow for edges of up to 320 ps at these ports.
+  chip should allow for edges of up to 320 ps at these ports.
 
-The record of run top-signoff-8 gives the distributions.
+The view check (``make check-view``) places the view in a wrapper with the
+port delays of the interface description and compares the setup and hold
+slack of every port with the flat run over both levels, at SS and FF. It
+fails where a port differs by more than 5 ps.
 
 The views of the tile are made the same way, with these differences. Its
 Liberty is also written at TT (0.70 V, 25 C), its abstract obstructs M1 to

@@ -28,7 +28,10 @@ HANDOFF_TILE_TIMING   = $(HANDOFF_COMMON) $(TILE_FINAL) $(HANDOFF)/tva_tile_ss.s
 HANDOFF_TOP_SPEF      = flow/handoff/handoff.mk flow/handoff/extract.tcl flow/top/final_rc.tcl $(TOP_FINAL)
 HANDOFF_TOP_ABSTRACT  = flow/handoff/handoff.mk flow/handoff/abstract.tcl $(TOP_FINAL)
 HANDOFF_TOP_SDC       = $(HANDOFF_TOP_TIMING) flow/handoff/sdc.tcl flow/top/tva_func.sdc flow/top/tva_shift.sdc
-HANDOFF_TOP_LIBERTY   = $(HANDOFF_TOP_TIMING) $(HANDOFF)/tva_ff.spef flow/handoff/liberty.tcl flow/top/tva_func.sdc
+HANDOFF_TOP_LIBERTY   = $(HANDOFF_TOP_TIMING) $(HANDOFF)/tva_ff.spef flow/handoff/liberty.tcl flow/top/tva_func.sdc \
+                        flow/handoff/characterize.tcl flow/handoff/drivers.tcl flow/handoff/liberty_arcs.py \
+                        scripts/flat_design.tcl $(HANDOFF)/tva.v $(HANDOFF)/tva_tile.v \
+                        $(HANDOFF)/tva_tile_ss.spef $(HANDOFF)/tva_tile_ff.spef
 HANDOFF_TILE_COPIES   = flow/handoff/handoff.mk $(HANDOFF_TILE_SPEF) $(TILE_RESULTS)/6_final.gds
 HANDOFF_TILE_ABSTRACT = flow/handoff/handoff.mk flow/handoff/abstract.tcl $(TILE_FINAL)
 HANDOFF_TILE_SDC      = $(HANDOFF_TILE_TIMING) flow/handoff/sdc.tcl flow/tile/tva_tile_func.sdc flow/tile/tva_tile_shift.sdc
@@ -65,7 +68,8 @@ handoff_session = { $(2) $(HANDOFF_OPENROAD) $(3) > $(1) 2>&1 || { tail -5 $(1);
 .PHONY: handoff-views check-view
 
 # The kit has one extraction model, so the SS and FF parasitics are one
-# extraction under two names.
+# extraction under two names. The top's Liberty reads both levels' netlists
+# and parasitics flat, so its step comes after the tile's.
 handoff:
 	$(call handoff_step,top_spef,$(HANDOFF_TOP_SPEF),$(HANDOFF)/tva_ff.spef, \
 	    $(call handoff_session,$(HANDOFF_WORK)/tva/extract.log,HANDOFF_DB=$(TOP_FINAL) HANDOFF_WORK=$(HANDOFF_WORK)/tva RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,flow/handoff/extract.tcl) && \
@@ -80,12 +84,6 @@ handoff:
 	    for mode in func shift; do \
 	        $(call handoff_session,$(HANDOFF_WORK)/tva/sdc_$$mode.log,$(HANDOFF_TOP) HANDOFF_CORNER=SS \
 	            HANDOFF_SPEF=$(HANDOFF)/tva_ss.spef HANDOFF_MODE=$$mode HANDOFF_SDC=flow/top/tva_$$mode.sdc,flow/handoff/sdc.tcl) || exit 1; \
-	    done)
-	$(call handoff_step,top_liberty,$(HANDOFF_TOP_LIBERTY),$(HANDOFF)/tva_ff.lib, \
-	    for corner in SS FF; do \
-	        lower=$$(echo $$corner | tr A-Z a-z); \
-	        $(call handoff_session,$(HANDOFF_WORK)/tva/liberty_$$corner.log,$(HANDOFF_TOP) HANDOFF_CORNER=$$corner \
-	            HANDOFF_SPEF=$(HANDOFF)/tva_$$lower.spef HANDOFF_SDC=flow/top/tva_func.sdc,flow/handoff/liberty.tcl) || exit 1; \
 	    done)
 	$(call handoff_step,tile_copies,$(HANDOFF_TILE_COPIES),$(HANDOFF)/tva_tile_ff.spef, \
 	    cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/tva_tile.gds && \
@@ -104,6 +102,12 @@ handoff:
 	    for corner in SS TT FF; do \
 	        $(call handoff_session,$(HANDOFF_WORK)/tva_tile/liberty_$$corner.log,$(HANDOFF_TILE) HANDOFF_CORNER=$$corner \
 	            HANDOFF_SPEF=$(HANDOFF)/tva_tile_ss.spef HANDOFF_SDC=flow/tile/tva_tile_func.sdc,flow/handoff/liberty.tcl) || exit 1; \
+	    done)
+	$(call handoff_step,top_liberty,$(HANDOFF_TOP_LIBERTY),$(HANDOFF)/tva_ff.lib, \
+	    for corner in SS FF; do \
+	        lower=$$(echo $$corner | tr A-Z a-z); \
+	        $(call handoff_session,$(HANDOFF_WORK)/tva/liberty_$$corner.log,$(HANDOFF_TOP) HANDOFF_CORNER=$$corner \
+	            HANDOFF_SPEF=$(HANDOFF)/tva_$$lower.spef HANDOFF_SDC=flow/top/tva_func.sdc,flow/handoff/liberty.tcl) || exit 1; \
 	    done)
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	   changes=$$(git status --porcelain | wc -l); \
