@@ -83,38 +83,16 @@ read_lef -library $lef
 set master [[ord::get_db] findMaster tva]
 if {$master eq "NULL"} { give_up "$lef has no macro tva" }
 
-# Bus ports are rebuilt from the bits of the LEF pins.
-set buses {}
-set directions {}
+# The wrapper's ports follow the LEF's pins.
+source scripts/view_wrapper.tcl
+set pins {}
 foreach pin [$master getMTerms] {
     if {[$pin getSigType] in {POWER GROUND}} continue
-    set name [$pin getName]
-    set base $name
-    set index ""
-    regexp {^(.*)\[(\d+)\]$} $name -> base index
-    dict lappend buses $base $index
-    dict set directions $base [string tolower [$pin getIoType]]
-}
-
-set declarations {}
-set connections {}
-dict for {base indices} $buses {
-    set range ""
-    if {[lindex $indices 0] ne ""} {
-        set sorted [lsort -integer $indices]
-        set range "\[[lindex $sorted end]:[lindex $sorted 0]\] "
-    }
-    lappend declarations "  [dict get $directions $base] $range$base;"
-    lappend connections "    .$base\($base\)"
+    lappend pins [list [$pin getName] [string tolower [$pin getIoType]]]
 }
 set wrapper $work/tva_wrapper.v
-set stream [open $wrapper w]
-puts $stream "// tva_wrapper.v: written by make check-view (scripts/check_top_view.tcl)"
-puts $stream "module tva_wrapper ([join [dict keys $buses] {, }]);"
-puts $stream [join $declarations \n]
-puts $stream "  tva u_tva (\n[join $connections ,\n]\n  );"
-puts $stream "endmodule"
-close $stream
+write_view_wrapper $wrapper tva_wrapper $pins \
+    "// tva_wrapper.v: written by make check-view (scripts/check_top_view.tcl)"
 
 read_verilog $wrapper
 link_design tva_wrapper

@@ -107,32 +107,8 @@ puts "Characterize $corner: [dict get $counts input] inputs, [dict get $counts o
 # -----------------------------------------------------------------------------
 # One instance of the view with a port for each of its ports, for the session
 # that reads the driving cells' delays into the view's pins.
-set buses {}
-set directions {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set base $name
-    set index ""
-    regexp {^(.*)\[(\d+)\]$} $name -> base index
-    dict lappend buses $base $index
-    dict set directions $base [get_property $port direction]
-}
-set declarations {}
-set connections {}
-dict for {base indices} $buses {
-    set range ""
-    if {[lindex $indices 0] ne ""} {
-        set sorted [lsort -integer $indices]
-        set range "\[[lindex $sorted end]:[lindex $sorted 0]\] "
-    }
-    lappend declarations "  [dict get $directions $base] $range$base;"
-    lappend connections "    .$base\($base\)"
-}
-set stream [open $::env(CHARACTERIZE_WRAPPER) w]
-puts $stream "// tva_view_wrapper.v: written by make handoff (flow/handoff/characterize.tcl)"
-puts $stream "module tva_view_wrapper ([join [dict keys $buses] {, }]);"
-puts $stream [join $declarations \n]
-puts $stream "  tva u_tva (\n[join $connections ,\n]\n  );"
-puts $stream "endmodule"
-close $stream
+source $root/scripts/view_wrapper.tcl
+set pins [lmap port [get_ports *] { list [get_full_name $port] [get_property $port direction] }]
+write_view_wrapper $::env(CHARACTERIZE_WRAPPER) tva_view_wrapper $pins \
+    "// tva_view_wrapper.v: written by make handoff (flow/handoff/characterize.tcl)"
 exit 0

@@ -30,7 +30,7 @@ HANDOFF_TOP_ABSTRACT  = flow/handoff/handoff.mk flow/handoff/abstract.tcl $(TOP_
 HANDOFF_TOP_SDC       = $(HANDOFF_TOP_TIMING) flow/handoff/sdc.tcl flow/top/tva_func.sdc flow/top/tva_shift.sdc
 HANDOFF_TOP_LIBERTY   = $(HANDOFF_TOP_TIMING) $(HANDOFF)/tva_ff.spef flow/handoff/liberty.tcl flow/top/tva_func.sdc \
                         flow/handoff/characterize.tcl flow/handoff/drivers.tcl flow/handoff/liberty_arcs.py \
-                        scripts/flat_design.tcl $(HANDOFF)/tva.v $(HANDOFF)/tva_tile.v \
+                        scripts/flat_design.tcl scripts/view_wrapper.tcl $(HANDOFF)/tva.v $(HANDOFF)/tva_tile.v \
                         $(HANDOFF)/tva_tile_ss.spef $(HANDOFF)/tva_tile_ff.spef
 HANDOFF_TILE_COPIES   = flow/handoff/handoff.mk $(HANDOFF_TILE_SPEF) $(TILE_RESULTS)/6_final.gds
 HANDOFF_TILE_ABSTRACT = flow/handoff/handoff.mk flow/handoff/abstract.tcl $(TILE_FINAL)
