@@ -47,7 +47,7 @@ for corner in SS FF; do
     VIEW_TOLERANCE_PS=$tolerance \
         openroad -no_init -no_splash -threads 4 -exit scripts/check_top_view.tcl > "$log" 2>&1
     status=$?
-    grep -E '^(Flat figures|Difference|Over)' "$log"
+    grep -E '^(Flat figures|Difference|No path|Over)' "$log"
     grep -E '^  ' "$log" | head -20
     grep -E '^VIEW' "$log"
     grep -q '^VIEW PASS' "$log" && [ $status -eq 0 ] || failed="$failed $corner"

@@ -164,6 +164,7 @@ set stream [open $table w]
 puts $stream "port\tcheck\tview_ps\tflat_ps\tdifference_ps"
 
 set problems {}
+set unpaired {}
 set differences {}
 set over {}
 foreach port [lsort -dictionary -unique [concat [dict keys $view_slack] [dict keys $flat_slack]]] {
@@ -180,7 +181,12 @@ foreach port [lsort -dictionary -unique [concat [dict keys $view_slack] [dict ke
         continue
     }
     foreach check {setup hold} view [list $view_setup $view_hold] flat [list $flat_setup $flat_hold] {
-        if {$view eq "nan" && $flat eq "nan"} continue
+        # A port that starts no path on either side, such as scan_en held
+        # by case analysis, is listed, not compared.
+        if {$view eq "nan" && $flat eq "nan"} {
+            lappend unpaired "$port $check"
+            continue
+        }
         if {$view eq "nan" || $flat eq "nan"} {
             lappend problems "$port $check: $view ps through the view, $flat ps flat"
             continue
@@ -208,6 +214,7 @@ if {[llength $differences]} {
     puts [format "Difference view - flat at %s over %d checks: min %+.2f, median %+.2f, max %+.2f ps (table in %s)" \
         $corner $count [lindex $sorted 0] $median [lindex $sorted end] $table]
 }
+puts "No path through the view nor flat: [llength $unpaired] checks ([join $unpaired {, }])"
 puts "Over $tolerance ps: [llength $over]"
 foreach line $over { puts "  $line" }
 foreach line $problems { puts "  $line" }
