@@ -12,12 +12,13 @@ tile ``tva_tile`` and eight SRAMs, and routes on M1 to M7. Its ports, word
 formats and the order of events at the ports are given in the interface
 description, and its function and physical plan in the specification.
 
-The sign-off command passes at both levels, for the tile in run
-tile-signoff-6 and for the top in run top-signoff-7, both recorded at
-commit 1e59b48. The figures in these notes come from those runs and from
-the flat timing over both levels recorded as run top-view-error-1. Each
-table names the run of every figure, so that a later run can replace them
-row by row.
+The sign-off command passes at both levels with the release bars, for the
+tile in run tile-signoff-10 and for the top in run top-signoff-11, both
+made at commit 95deb38, whose design, flow and views are those of release
+1.0. The figures in these notes come from those runs and from the own
+checks of the same make, among them the flat timing over both levels.
+Each table names the run of every figure, so that a later run can replace
+them row by row.
 
 2 Outline and pins
 ==================
@@ -27,7 +28,7 @@ row by row.
 
 The block is a rectangle of 554.688 x 250.560 um (138,982.6 um2, 2.214:1)
 with its origin at the south-west corner. The LEF abstract and the final
-database give the same outline (run top-signoff-7).
+database give the same outline (the view check of run top-signoff-11).
 
 The tiles, 59.4 x 89.1 um each, stand in two rows of eight on a column
 pitch of 69.12 um from x = 5.184 um. The south row stands at y = 5.94 um
@@ -123,12 +124,12 @@ are given below, at the midpoint of early and late arrival.
    ==============================================  ==============  ==============  ======  ==============
    Figure                                          SS              FF              Budget  Run
    ==============================================  ==============  ==============  ======  ==============
-   Insertion delay, every register of both levels  401.4 to 556.4  271.5 to 397.2  595     top-signoff-7
-   Skew over both levels                           95.9            84.8            100     top-signoff-7
-   Tile clock pins                                 291.4 to 317.2  203.3 to 224.8  360     top-signoff-7
-   Port registers, worst from their mean           7.5             7.2             25      top-signoff-7
-   Tile latency from its clock pin                 166.2           104.3           200     tile-signoff-6
-   Port-delay reference                            468.8           322.6                   top-signoff-7
+   Insertion delay, every register of both levels  390.0 to 518.9  267.0 to 363.0  595     top-signoff-11
+   Skew over both levels                           72.4            57.4            100     top-signoff-11
+   Tile clock pins                                 287.2 to 296.3  200.2 to 207.7  360     top-signoff-11
+   Port registers, worst from their mean           5.2             4.3             25      top-signoff-11
+   Tile latency from its clock pin                 166.2           104.3           200     tile-signoff-10
+   Port-delay reference                            445.7           308.5                   top-signoff-11
    ==============================================  ==============  ==============  ======  ==============
 
 Every port budget of section 4 counts from the port-delay reference, the
@@ -141,8 +142,10 @@ reach the block's ``clk`` pin earlier than that register by the reference
 delay. The Liberty views carry the block's insertion delay on ``clk``.
 
 The SDC names the reference as a register, the top register whose arrival
-lies nearest the mean. In the flat run over both levels that register
-arrives at 468.9 ps at SS and 322.6 ps at FF (run top-view-error-1).
+lies nearest the mean. In the flat run over both levels of run
+top-signoff-11 that register is ``u_streamer.queue[0][44]`` at SS, at
+445.7 ps (417.1 ps early, 474.2 ps late), and ``u_loader.descriptor0[38]``
+at FF, at 308.5 ps (289.5 ps early, 327.5 ps late).
 
 4 Port timing
 =============
@@ -185,16 +188,17 @@ levels' netlists and parasitics together.
    ===========================================  ======  ==================
    Check                                        Slack   Run
    ===========================================  ======  ==================
-   Tile, setup at SS                            +1.0    tile-signoff-6
-   Tile, hold at FF                             +5.7    tile-signoff-6
-   Top, setup at SS                             +5.0    top-signoff-7
-   Top, hold at FF                              +5.0    top-signoff-7
-   Flat over both levels, setup at SS           -1.2    top-view-error-1
-   Flat over both levels, hold at FF            +5.0    top-view-error-1
+   Tile, setup at SS                            +1.0    tile-signoff-10
+   Tile, hold at FF                             +5.7    tile-signoff-10
+   Top, setup at SS                             +20.2   top-signoff-11
+   Top, hold at FF                              +6.9    top-signoff-11
+   Flat over both levels, setup at SS           +1.1    top-signoff-11
+   Flat over both levels, hold at FF            +6.1    top-signoff-11
    ===========================================  ======  ==================
 
-The flat setup miss lies inside the block, from the top's reset register
-to the ``rst_n`` input of one tile, and is open. No port path is involved.
+The worst flat setup path lies inside a tile, from the broadcast register
+``norm_t_probability[2]`` to ``g_lane[2].u_lane/term_t[23]``, and reads as
+in the tile alone. No port path is involved.
 
 5 Power
 =======
@@ -211,7 +215,7 @@ The chip must lay horizontal M8 straps across them, 1.6 um wide, in VDD
 and VSS pairs 0.48 um apart, a pair every 21.6 um. VDD is centred at
 y = 10.8 + 21.6 n um and VSS at y = 12.88 + 21.6 n um, with vias at every
 crossing. The sign-off analysis feeds the block at these crossings as
-ideal sources, 621 on VDD and 572 on VSS (run top-signoff-7).
+ideal sources, 621 on VDD and 572 on VSS (run top-signoff-11).
 
 The static IR drop is budgeted at 3% a rail from the M8 crossings down to
 any cell, 2% in the top and 1% in a tile, because the drops of the two
@@ -228,17 +232,18 @@ cell delays, so glitch power is not counted.
    ==================================================  ======================  ======  ==============
    Figure                                              Value                   Budget  Run
    ==================================================  ======================  ======  ==============
-   Power of the block                                  175.6 mW                        top-signoff-7
-   Power in the tiles and memories                     162.0 mW                        top-signoff-7
-   Power in the sixteen tiles, 7.38 mW each            118.0 mW                        tile-signoff-6
-   Power in the eight memories (section 9)             43.9 mW                         top-signoff-7
-   Power in the top's own cells                        13.6 mW                         top-signoff-7
-   IR drop of the top, worst in the band               1.34% VDD, 1.32% VSS    2%      top-signoff-7
-   IR drop of the tile alone                           0.44% VDD, 0.32% VSS    1%      tile-signoff-6
-   IR drop at the tiles, top's drop plus tile's own    0.78% VDD, 0.62% VSS    3%      top-signoff-7
+   Power of the block                                  175.5 mW                        top-signoff-11
+   Power in the tiles and memories                     162.0 mW                        top-signoff-11
+   Power in the sixteen tiles, 7.38 mW each            118.0 mW                        tile-signoff-10
+   Power in the eight memories (section 9)             43.9 mW                         top-signoff-11
+   Power in the top's own cells                        13.6 mW                         top-signoff-11
+   IR drop of the top, worst in the band               1.33% VDD, 1.34% VSS    2%      top-signoff-11
+   IR drop of the tile alone                           0.44% VDD, 0.32% VSS    1%      tile-signoff-10
+   IR drop at the tiles, top's drop plus tile's own    0.70% VDD, 0.62% VSS    3%      top-signoff-11
    ==================================================  ======================  ======  ==============
 
-The top's worst drop lies in the band among the track buffers.
+The top's worst drop lies in the band, at the clock buffer ``wire7086`` of
+the register tree's root (x = 148.6 um, y = 112.1 um).
 
 6 Reset
 =======
@@ -456,26 +461,27 @@ rest on those views.
      - The typical Liberty is read at SS and at FF. The memories' own
        delays are derated by 10% (0.90 early, 1.10 late) instead of the 5%
        of every other cell.
-     - top-signoff-7
+     - top-signoff-11
    * - Memory clock pins
      - The views give no clock tree path, so the clock pins hang on leaves
-       of the register tree. They are reached at 423.2 to 544.7 ps at SS
-       and 285.9 to 381.6 ps at FF.
-     - top-view-error-1
+       of the register tree. They are reached at 440.9 to 487.8 ps at SS
+       and 300.3 to 341.1 ps at FF (midpoints of early and late arrival,
+       ``scripts/memory_clock.tcl`` on the final top of run top-eco-14).
+     - top-signoff-11
    * - Power and IR drop
      - The typical Liberty power, about 3.0 mW a macro on the workload,
        plus a fixed 3 mW for each ``fakeram_256x64`` and 2 mW for each
        smaller macro, 43.9 mW in all.
-     - top-signoff-7
+     - top-signoff-11
    * - Layout
      - The memories are empty cells in ``tva.gds``, so the layout checks
        of the block saw nothing inside their outlines. The chip must merge
        the memories' layout.
-     - top-signoff-7
+     - top-signoff-11
    * - Simulation
      - The project's own behavioural model of each macro, with plain
        writes and the kit's ports.
-     - top-signoff-7
+     - top-signoff-11
 
 The hand-off Liberty views do not depend on the memories directly,
 because no port path passes through a memory. When corner views of the

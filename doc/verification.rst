@@ -268,6 +268,23 @@ top-signoff-1 the clock items pass (insertion at most 580.3 ps, skew
 parasitics. The setup miss lies on segment node 3's forward path into a
 tile, which the top's timing through the tile's views shows 45 ps better.
 
+The top's own Liberty views are checked against the same flat run by
+``make check-view`` (``scripts/check_top_view.sh``). It reads each view and
+the top's LEF in a session of its own, places the block in a one-instance
+wrapper with the driving cells, loads, clock uncertainty, derates and port
+delays of the interface description, and compares the setup and hold
+slack of every port with the flat run's port table at SS and FF. A port
+more than 5 ps off fails the check, and so does a port with a figure on
+one side only; checks with no path on either side (``scan_en``, held low
+in ``func``) are listed. It also compares the LEF's outline and pin shapes
+with the final database, and a version of the LEF with ``res_ready``
+moved was seen to fail that part. In run top-signoff-11 the timing part
+was seen to fail on views of ``write_timing_model`` alone written with the
+constraints' driving cells left in (764 of 854 checks over 5 ps at SS,
+746 at FF, median +22.0 ps at SS) and without them (540 and 465). The views that the flow now builds take their arcs
+from a flat reading at the interface's port conditions, so the check
+tests them at those conditions only.
+
 The static IR drop is budgeted as 2% of the supply at the top and 1% in the
 tile. ``scripts/check_ir_sum.py`` adds, for each rail, the tile's worst drop
 to the top's drop at each tile copy, and holds the sum to 3% of the supply.

@@ -67,6 +67,8 @@ route are read with both corners in one session.
    top-signoff-9         top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-10.rst
    tile-signoff-9        tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-10.rst
    top-signoff-10        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-10.rst
+   tile-signoff-10       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-11.rst
+   top-signoff-11        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-11.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -85,7 +87,7 @@ ImageMagick:
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
 and ``top-eco.png`` from ``6_final.odb`` of run top-eco-14, the top of
-run top-signoff-10. ``top-signoff-10-paths.txt`` and
+runs top-signoff-10 and top-signoff-11. ``top-signoff-10-paths.txt`` and
 ``tile-signoff-9-paths.txt`` (and those of runs top-signoff-8 and
 tile-signoff-7) hold the worst path of each mode at SS (setup) and FF
 (hold) from those runs' sign-off reports, cut out by

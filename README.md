@@ -11,19 +11,28 @@ streamer in a central band between two rows of eight hardened tiles,
 
 ![Final top of run top-eco-14](runs/top-eco.png)
 
-Both levels are signed off: runs tile-signoff-9 and top-signoff-10 gave
-SIGNOFF PASS (`make -k signoff TOP_LATE_CORES=12 SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record` at commit 7eaa05f, which also renewed
-`runs/signoff.csv`). The tile is that of run top-eco-13, built from an
-empty folder; the top is that of run top-eco-14. The top's setup at SS is
-+20.2 ps and its hold at FF +6.9 ps. Flat timing over both levels passed
-in func mode at SS and FF (setup +1.1 ps, hold +6.1 ps, skew 72.4 ps at
-SS), the first flat pass with the current flow. The committed views are
-those of these runs.
+Release 1.0. Both levels are signed off with the release bars and nothing
+open: runs tile-signoff-10 and top-signoff-11 gave SIGNOFF PASS with
+`--release` (`make -k signoff TOP_LATE_CORES=12 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release` at commit 95deb38), and every own check of the
+same make passed, the top's view check among them. The design, flow and
+views of release 1.0 are those of commit 95deb38; the commits after it add
+the run records and documents only. The tile is that of run top-eco-13,
+built from an empty folder; the top is that of run top-eco-14. The top's
+setup at SS is +20.2 ps and its hold at FF +6.9 ps. Flat timing over both
+levels passed in both modes at SS and FF (setup +1.1 ps, hold +6.1 ps,
+skew 72.4 ps at SS).
+
+The top's Liberty views now take every setup, hold and clock-to-output
+arc from the flat timing of both levels at the constraints' driving cells
+and loads, with a second clock-to-output arc for the earliest path, so
+that hold at the chip counts from it. Through the views, every one of the
+854 port checks reads within 0.1 ps of flat timing at SS and FF (692 and
+461 checks were over 5 ps with the views of run top-signoff-10).
 
 The top of these runs was built from an empty folder in run top-eco-13
 and finished in run top-eco-14 from that run's stamps. Its register tree
-now arrives with the tiles' registers (4.1 ps apart at SS, 41.5 ps in run
+arrives with the tiles' registers (4.1 ps apart at SS, 41.5 ps in run
 top-signoff-8), since the tree stage takes the H-tree's routing offset
 off its target (commit 6d2c369). Its timing pass repeats on extracted
 wires: the loop stage met setup and slew at SS after two slew passes
@@ -38,37 +47,41 @@ The RTL is frozen at commit bdd06fc.
 
 The table gives each target as the requirements state it against the
 figure of the signed-off databases and the run that gave it. Runs
-tile-signoff-9 and top-signoff-10 were made at commit 7eaa05f, on the
-tile of run top-eco-13 and the top of run top-eco-14; the flat figures
-come from the own checks of the same make.
+tile-signoff-10 and top-signoff-11 were made with the release bars at
+commit 95deb38, on the tile of run top-eco-13 and the top of run
+top-eco-14; the flat figures and the view check come from the own checks
+of the same make. The figures equal those of runs tile-signoff-9 and
+top-signoff-10 on the same databases.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-10 |
-| Bench runs | all pass | 12 of 12 | top-signoff-10 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-10 |
-| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-9 |
-| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-10 |
-| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-9 |
-| Cells of both levels | about 447,000 | 379,014 after layout; three lanes a tile was the sizing choice at first synthesis | top-signoff-10 |
-| Top die | roughly 2.5:1, channels of 10 um at most | 554.7 x 250.6 um (2.214:1), because the memories stand upright in a 60.48 um band; channels 9.72 um | top-signoff-10 |
-| Die area goals | tile at most 5,300 um2, top at most 139,500 um2 | 5,292.5 um2, 138,982.6 um2 | tile-signoff-9, top-signoff-10 |
-| SLVT share | at most 25% | tile 13.9%, top 11.2% | top-signoff-10 |
-| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-10 |
-| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-9 |
-| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-9 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-9 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-10 |
-| Top setup at SS, routed | not negative | +20.2 ps | top-signoff-10 |
-| Top hold, routed | not negative | +6.9 ps FF | top-signoff-10 |
-| Clock slew at registers | at most 60 ps | 59.1 ps | top-signoff-10 |
-| Clock to tile pins | at most 360 ps | 287.2 to 296.3 ps at SS | top-signoff-10 |
-| Port registers from their mean | at most 25 ps | 5.2 ps SS, 4.3 ps FF | top-signoff-10 |
-| Top DRC, LVS, router markers | none | none | top-signoff-10 |
-| Static IR drop, worst rail over the block | at most 2% in the top, 3% summed at a tile | band 1.34%; at the tiles 0.70% VDD and 0.62% VSS summed | top-signoff-10 |
-| Flat setup and hold, both levels | not negative | +1.1 ps setup SS, +6.1 ps hold FF | top-signoff-10 |
-| Insertion and skew, both levels | 595 ps and 100 ps | 518.9 ps and 72.4 ps at SS | top-signoff-10 |
-| Power, sustained workload | not budgeted | 175.5 mW, 162.0 mW of it in tiles and memories | top-signoff-10 |
+| Event time, 512 tracks | at most 4,800 cycles | 4,541 cycles | top-signoff-11 |
+| Bench runs | all pass | 12 of 12 | top-signoff-11 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | top-signoff-11 |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | tile-signoff-10 |
+| Line and branch coverage | 90% | 99.89%, 99.53% | top-signoff-11 |
+| Tile synthesized cells | at most 81,000 | 24,029 | tile-signoff-10 |
+| Cells of both levels | about 447,000 | 379,014 after layout; three lanes a tile was the sizing choice at first synthesis | top-signoff-11 |
+| Top die | roughly 2.5:1, channels of 10 um at most | 554.7 x 250.6 um (2.214:1), because the memories stand upright in a 60.48 um band; channels 9.72 um | top-signoff-11 |
+| Die area goals | tile at most 5,300 um2, top at most 139,500 um2 | 5,292.5 um2, 138,982.6 um2 | tile-signoff-10, top-signoff-11 |
+| SLVT share | at most 25% | tile 13.9%, top 11.2% | top-signoff-11 |
+| Tile utilization, aspect | 58%, 1:1.5 | 58.0%, 1:1.500 | top-signoff-11 |
+| Tile setup and hold, routed | not negative | +1.0 ps setup SS, +5.7 ps hold FF | tile-signoff-10 |
+| Tile clock latency from its pin | at most 200 ps | 166.2 ps at SS | tile-signoff-10 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-10 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS | top-signoff-11 |
+| Top setup at SS, routed | not negative | +20.2 ps | top-signoff-11 |
+| Top hold, routed | not negative | +6.9 ps FF | top-signoff-11 |
+| Clock slew at registers | at most 60 ps | 59.1 ps | top-signoff-11 |
+| Clock to tile pins | at most 360 ps | 287.2 to 296.3 ps at SS | top-signoff-11 |
+| Port registers from their mean | at most 25 ps | 5.2 ps SS, 4.3 ps FF | top-signoff-11 |
+| Top DRC, LVS, router markers | none | none | top-signoff-11 |
+| Static IR drop, worst rail over the block | at most 2% in the top, 3% summed at a tile | band 1.34%; at the tiles 0.70% VDD and 0.62% VSS summed | top-signoff-11 |
+| Flat setup and hold, both levels | not negative | +1.1 ps setup SS, +6.1 ps hold FF | top-signoff-11 |
+| Insertion and skew, both levels | 595 ps and 100 ps | 518.9 ps and 72.4 ps at SS | top-signoff-11 |
+| Top views against flat timing | every port within 5 ps (own check) | 854 of 854 checks within 0.09 ps at SS and FF | top-signoff-11 |
+| Release bars | SIGNOFF PASS with `--release`, nothing open | both levels | tile-signoff-10, top-signoff-11 |
+| Power, sustained workload | not budgeted | 175.5 mW, 162.0 mW of it in tiles and memories | top-signoff-11 |
 
 ## Layout of the repository
 
@@ -122,14 +135,17 @@ stand in `flow/top/late.mk`, whose recipes are not hashed: a changed
 recipe there needs its stage's stamp under `build/top` removed.
 
 The signed-off figures above come from `make -k signoff TOP_LATE_CORES=12
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` at commit 7eaa05f (runs
-tile-signoff-9 and top-signoff-10). Its stages were found unchanged from
-those that the same command built at commit e084ab5 in run top-eco-14,
-which went on from the stamps of run top-eco-13 (an empty-folder build at
-84f1f1e, stopped in the loop stage). Empty-folder builds at commits
-84b6951 and 84f1f1e, on two machines, wrote the same figures stage by
-stage, and the second round of the timing pass the same database, bit for
-bit.
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` at commit 95deb38 (runs
+tile-signoff-10 and top-signoff-11). `signoff` does not record in a
+release run, so `runs/signoff.csv` holds the figures of runs tile-signoff-9
+and top-signoff-10 (`SIGNOFF_FLAGS=--record` at commit 7eaa05f), which the
+release run read again within the record's bounds. Its stages were found
+unchanged from those that the same command built at commit e084ab5 in run
+top-eco-14, which went on from the stamps of run top-eco-13 (an
+empty-folder build at 84f1f1e, stopped in the loop stage). Empty-folder
+builds at commits 84b6951 and 84f1f1e, on two machines, wrote the same
+figures stage by stage, and the second round of the timing pass the same
+database, bit for bit.
 
 ## Closed and open
 
@@ -149,11 +165,16 @@ Closed:
   mirror-image branches, a register tree aimed with the H-tree's routing
   offset, routing, ECO, a timing pass in two rounds and a loop on
   extracted wires, a hold round at FF, GDS, and SIGNOFF PASS with its
-  figures recorded (run top-signoff-10)
+  figures recorded (run top-signoff-10; release bars in run
+  top-signoff-11)
 - flat timing over both levels in func and shift mode at SS and FF
-  (run top-signoff-10)
+  (run top-signoff-11)
 - hand-off views of both levels built by `make handoff`, LEF and Liberty
-  committed under `views/` and compared at sign-off
+  committed under `views/` and compared at sign-off; the top's Liberty
+  arcs read from flat timing over both levels, and its view check passing
+  at SS and FF with every port within 0.1 ps (run top-signoff-11)
+- release 1.0: both levels give SIGNOFF PASS with `--release` and nothing
+  pending (runs tile-signoff-10 and top-signoff-11)
 - own checks: floorplan, scan and SLVT of both levels, shift simulation of
   every chain of both levels with an assertion on the timing of
   `scan_en`, reset-X, IR sum over both levels, flat timing with slew,
@@ -161,26 +182,19 @@ Closed:
   tile views' error at every tile pin, and the top's LEF against its
   database
 
-Open, listed in `signoff/pending`:
-
-- the top's view check (`make check-view`) fails: 692 of 854 port checks
-  are more than 5 ps off flat at SS and 461 at FF (run top-signoff-10),
-  and `scan_en` reads no value through the view. Writing the view at the
-  clock slew of the SDC's driving cell (commit 96b89fb) brought the
-  outputs' setup within 1.6 ps of flat, but moved the track inputs,
-  `res_ready` and `rst_n` from within 4 ps to 7 to 8 ps off, and output
-  hold through the view now reads 19 ps optimistic at SS. write_timing_model
-  counts that slew into every arc, so the change is to be taken back. The
-  long scan port nets stay 12 to 25 ps off.
+Open: `signoff/pending` is empty.
 
 Not done:
 
-- one `make -k signoff` from an empty folder in one piece: the signed-off
-  databases come from run top-eco-13 (from an empty folder, stopped in the
-  loop stage) and the same build folder's stamps in run top-eco-14, with
-  no stage's inputs changed in between but the loop's comment; a build
-  from an empty folder takes longer than one session (below)
-- release 1.0 (the view check above is open)
+- one `make -k signoff` from an empty folder in one piece, at the release
+  commit: it takes about 9 hours (below), longer than one session on this
+  machine, at whose end every run stops. The signed-off databases come
+  from run top-eco-13 (from an empty folder, stopped in the loop stage)
+  and the same build folder's stamps in run top-eco-14, with no stage's
+  inputs changed in between but the loop's comment. A build from an empty
+  folder at commit 95deb38 (run top-eco-15) was started beside the release
+  run and stopped unfinished; its stage stamps are kept, so that a later
+  make can go on from them
 
 Weaknesses:
 
@@ -191,8 +205,23 @@ Weaknesses:
 - the signed-off top has +6.9 ps of hold at FF and +1.1 ps of flat setup
   at SS, on the tile's own broadcast path (`norm_t_probability` into
   `term_t`, +1.0 ps in the tile alone); the clock slew at the top's
-  registers is 59.1 ps against 60 ps (47.6 ps in run top-signoff-7), and
-  why it rose has not been read
+  registers is 59.1 ps against 60 ps (47.6 ps in run top-signoff-7). The
+  worst pin is `g_segment[0].u_segment.segment_busy`, at the far end of
+  the leaf net `clknet_leaf_24_clk_trunk_regs` (13 registers, 22.1 fF),
+  whose edge slows from 17.4 ps at the leaf buffer to 58.8 ps there in a
+  path report at TT on the final top of run top-eco-14, with 18.6 ps of
+  wire delay: that register stands far from its leaf's other loads
+- the top's Liberty views are exact only at the constraints' port
+  conditions: `BUFx4_ASAP7_75t_R` on every input, 4 fF on `trk_ready`
+  and 10 fF on the other outputs. The setup and hold arcs are single
+  values, so a slower input edge changes the requirement inside the block
+  and the view does not follow; the output tables away from the specified
+  load, and the clock tree arcs, keep write_timing_model's figures, timed
+  through the tiles' views. The earliest-path arc of each output is told
+  apart by `sdf_cond`, since OpenSTA keeps only one of two alike arcs. The
+  view check tests the views at those conditions only, and the arcs are
+  read from the hand-off's netlists and parasitics, the same content as
+  the flat run's
 - the loop's legalization moves cells that a pass did not change, and
   every net of a moved cell is routed again: 482 nets for 11 buffers and
   40 resized cells in the first pass of run top-eco-14, which read 25.7 ps
