@@ -419,10 +419,13 @@ chip must allow for that:
 The view check (``make check-view``) places the view in a wrapper with the
 port delays of the interface description and compares the setup and hold
 slack of every port with the flat run over both levels, at SS and FF. It
-fails where a port differs by more than 5 ps.
+fails where a port differs by more than 5 ps. In run top-signoff-11 all
+854 checks read within 0.09 ps of flat at both corners; the two checks of
+``scan_en`` have no path on either side.
 
 The views of the tile are made the same way, with these differences. Its
-Liberty is also written at TT (0.70 V, 25 C), its abstract obstructs M1 to
+arcs are those of ``write_timing_model``, nominal, with no flat reading.
+Its Liberty is also written at TT (0.70 V, 25 C), its abstract obstructs M1 to
 M6, and its parasitics are the flow's final extraction, written under both
 names. The top's layout, abstract and Liberty views contain the tiles,
 so the tile's views are needed only where the top's netlist is read down

@@ -21,7 +21,15 @@ the run records and documents only. The tile is that of run top-eco-13,
 built from an empty folder; the top is that of run top-eco-14. The top's
 setup at SS is +20.2 ps and its hold at FF +6.9 ps. Flat timing over both
 levels passed in both modes at SS and FF (setup +1.1 ps, hold +6.1 ps,
-skew 72.4 ps at SS).
+skew 72.4 ps at SS). Release 1.0 holds the RTL, the reference model, the
+specification and interface description, the flow that builds both levels
+and their hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF
+and the tile's at TT, netlists, SPEF and SDC of each level, listed with
+sizes and hashes in `build/handoff/MANIFEST` and in run top-signoff-11's
+record), and the LEF and Liberty views under `views/`. One release bar is
+not met: the release databases were not rebuilt from an empty folder in
+one piece at the release commit, which takes about 9 hours (Not done,
+below).
 
 The top's Liberty views now take every setup, hold and clock-to-output
 arc from the flat timing of both levels at the constraints' driving cells
