@@ -406,7 +406,13 @@ chip must allow for that:
   ``scan_in[0]`` takes 13.0 fF and its edge slows from 50 to 109 ps along
   the net at SS.
 - Away from the specified loads, the clock-to-output tables follow the
-  model's steps, which were timed through the tiles' views.
+  model's steps, which were timed through the tiles' views and hold the
+  block's port nets as one capacitance. With ``BUFx2_ASAP7_75t_R`` drivers
+  and twice the loads (8 and 20 fF), the ``scan_out`` ports read 9.5 to
+  40.1 ps optimistic at setup and 8.5 to 36.2 ps at hold through the view
+  at SS, and the other ports within 6.5 ps (run top-signoff-11, section
+  2.5 of its record). The chip should time the scan outputs flat, or with
+  that margin, where its loads differ from 10 fF.
 - The clock tree arcs on ``clk`` (insertion delay) are the model's,
   timed through the tiles' views.
 - The scan outputs have long nets inside the block: ``scan_out[0]`` has

@@ -129,6 +129,47 @@ tables of this make with ``scripts/check_top_view.sh``, which ended with
   taken out, and no flat arcs): 764 over at SS (view minus flat -18.6 to
   +65.5 ps, median +22.0 ps) and 746 at FF (median +13.7 ps).
 
+2.5 Away from the specified port conditions
+------------------------------------------
+
+The views are exact at the constraints' driving cells and loads only. To
+size the error elsewhere, the flat run and the check's wrapper were both
+run with ``BUFx2_ASAP7_75t_R`` on every input (``clk`` too) and twice the
+loads (8 fF on ``trk_ready``, 20 fF on the other outputs), on copies of
+``flow/top/tva_func.sdc`` and ``scripts/check_top_view.tcl`` changed in
+those lines only, with the views of this run:
+
+.. code-block:: text
+
+   Difference view - flat at SS over 854 checks: min -36.19, median +1.41, max +40.06 ps
+   VIEW FAIL: SS, 405 checks over 5 ps
+   Difference view - flat at FF over 854 checks: min -34.55, median +0.26, max +38.25 ps
+   VIEW FAIL: FF, 314 checks over 5 ps
+
+.. table:: View minus flat at the changed conditions, mean (min to max), ps
+
+   ==============  =======================  =======================
+   Ports, check    SS                       FF
+   ==============  =======================  =======================
+   trk_data setup  -3.9 (-4.9 to -2.8)      -0.9 (-1.5 to -0.4)
+   trk_data hold   +5.0 (+4.2 to +5.9)      +1.5 (+1.1 to +1.9)
+   res_data setup  +5.5 (+4.8 to +6.5)      +2.3 (+1.7 to +2.9)
+   res_data hold   -4.2 (-4.8 to -3.8)      -1.7 (-2.3 to -1.3)
+   scan_in setup   -0.5 (-8.7 to +5.8)      -2.2 (-4.7 to +0.7)
+   scan_in hold    +2.8 (-1.8 to +8.1)      +3.0 (-0.1 to +7.0)
+   scan_out setup  +17.7 (+9.5 to +40.1)    +18.1 (+10.1 to +38.2)
+   scan_out hold   -16.4 (-36.2 to -8.5)    -16.5 (-34.5 to -8.4)
+   ==============  =======================  =======================
+
+The ``trk_*``, ``res_*`` and ``rst_n`` ports move by about 4 to 5 ps at
+SS, the same amount in opposite signs at setup and hold, which is the
+slower clock edge of ``BUFx2`` at ``clk``: the arcs are single values in
+the clock's slew. The ``scan_out`` ports are the large error: their nets
+inside the block are long (47 ps of wire at 10 fF for ``scan_out[0]``),
+and the model's load steps hold them as one capacitance, so the added
+10 fF at the far end of that wire costs more flat than in the tables.
+This is listed as a weakness; the views were not changed for it.
+
 3 Own checks
 ============
 

@@ -229,7 +229,13 @@ Weaknesses:
   apart by `sdf_cond`, since OpenSTA keeps only one of two alike arcs. The
   view check tests the views at those conditions only, and the arcs are
   read from the hand-off's netlists and parasitics, the same content as
-  the flat run's
+  the flat run's. A probe with `BUFx2_ASAP7_75t_R` drivers and twice the
+  loads (8 and 20 fF), in the flat run and in the check's wrapper alike,
+  read 405 of 854 checks over 5 ps at SS and 314 at FF (section 2.5 of
+  run top-signoff-11): the `scan_out` ports 9.5 to 40.1 ps optimistic at
+  setup and 8.5 to 36.2 ps at hold, since their long nets inside the
+  block are lumped into the model's load steps, and the other ports
+  within 6.5 ps at SS and 3.0 ps at FF
 - the loop's legalization moves cells that a pass did not change, and
   every net of a moved cell is routed again: 482 nets for 11 buffers and
   40 resized cells in the first pass of run top-eco-14, which read 25.7 ps
