@@ -69,6 +69,7 @@ route are read with both corners in one session.
    top-signoff-10        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-10.rst
    tile-signoff-10       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-11.rst
    top-signoff-11        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-11.rst
+   top-eco-15            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-15.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

@@ -246,4 +246,5 @@ read flat.
 No build from an empty folder was made at the release commit in one
 piece: it takes about 9 hours. Run top-eco-15, a build from an empty
 folder at commit 95deb38, was started beside this run at lower priority
-and stopped unfinished (its record gives where).
+and stopped unfinished in the top's timing pass (its record gives the
+stages and the comparison with the signed-off databases).

@@ -201,8 +201,10 @@ Not done:
   and the same build folder's stamps in run top-eco-14, with no stage's
   inputs changed in between but the loop's comment. A build from an empty
   folder at commit 95deb38 (run top-eco-15) was started beside the release
-  run and stopped unfinished; its stage stamps are kept, so that a later
-  make can go on from them
+  run and stopped unfinished in the top's timing pass, after 3 hours 56
+  minutes; up to the top's ECO its databases equal the signed-off ones
+  bit for bit. Its stage stamps are kept, so that a later make can go on
+  from them
 
 Weaknesses:
 
