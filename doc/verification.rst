@@ -30,7 +30,8 @@ review findings are given in the design review record.
    * - ``test=workload``
      - Back-to-back events of 512 tracks and 32 x ``LANES`` seeds with the
        results always taken. Prints ``FIGURE event_cycles`` and fails when
-       the interval between trailers exceeds the phase table's total.
+       the interval between trailers exceeds the specification's design
+       target of 4,800 cycles or the phase table's total.
      - R1, R4
    * - ``test=backpressure +seed=2``, ``+seed=3``
      - Random ``res_ready`` and input gaps on events of random size. Every

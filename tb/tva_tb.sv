@@ -507,6 +507,11 @@ module tva_tb;
     // ------------------------------------------------------------------------
     // Run: workload
     // ------------------------------------------------------------------------
+    // Design target for a 512-track event, from the specification's
+    // section Design. The event rate allows 5,667 cycles, and the bench
+    // holds the design to the tighter target.
+    localparam int EVENT_CYCLES_TARGET = 4800;
+
     task automatic run_workload();
         int events;
         int longest;
@@ -530,9 +535,9 @@ module tva_tb;
         end
         $display("FIGURE event_cycles %0d", longest);
 
-        // 5.3 us at 941 ps, the time that every fourth event of 750 kHz allows
-        if (longest > 4987)
-            fail($sformatf("%0d cycles between trailers, over the 4987 that the event rate allows", longest));
+        if (longest > EVENT_CYCLES_TARGET)
+            fail($sformatf("%0d cycles between trailers, over the design target of %0d cycles for a 512-track event",
+                           longest, EVENT_CYCLES_TARGET));
 
         // Sum of the phases of a full event
         phase_cycles = (SLOTS + 2) + 17                    // seed load
