@@ -427,9 +427,9 @@ As built, the tile is 5,292.54 um2 (run tile-signoff-6) and the top
 138,982.6 um2, 554.688 x 250.560 um with channels of 9.72 um (run
 top-signoff-7). The customer asked for the top at roughly 2.5:1 and about
 447,000 cells. The built block is 2.214:1, because the memories stand
-upright in a 60.48 um band (section 11.3), and holds 379,014 cells over
-both levels, because three lanes a tile was the sizing choice at the first
-synthesis (section 15).
+upright in a 60.48 um band (section 11.3), and holds 488,987 placed cells
+over both levels, 9.4% over the estimate, because repair and the clock
+trees add 23% to the synthesized cells (section 15).
 
 11.2 Tile
 ---------
@@ -601,10 +601,33 @@ counts of the flow's synthesis, before scan, the clock tree and repair.
 
 The top's figures are from a plain synthesis of the band with the tiles and
 memories as black boxes. The flow's own synthesis of the top at three lanes
-gives 13,655 cells, so the block synthesizes to 398,119 cells. In the
-final layout, buffers and ties aside, the tile holds 22,885 cells (run
-tile-signoff-6) and the top 12,854 of its own (run top-signoff-7), so both
-levels hold 379,014.
+gives 13,655 cells, so the block synthesizes to 398,119 cells.
+
+The placed count takes every standard cell of the final layout, buffers,
+inverters, ties and the clock trees included, and leaves out the
+physical-only fill, tap and decap cells. The table below gives it for the
+signed-off databases of release 1.0 (tile of run top-eco-13, top of run
+top-eco-14), as ``scripts/cell_count.py`` reads them.
+
+.. table:: Placed cells
+
+   ==========================  ==========  ==========  ==========
+   Class                       Tile        Top         Block
+   ==========================  ==========  ==========  ==========
+   Sequential                  1,983       3,057       34,785
+   Clock gates                 53          12          860
+   Clock tree                  287         386         4,978
+   Buffers                     5,795       9,216       101,936
+   Inverters                   2,698       2,077       45,245
+   Ties                        0           8           8
+   Other logic                 18,329      7,911       301,175
+   Total                       29,145      22,667      488,987
+   ==========================  ==========  ==========  ==========
+
+The block column counts sixteen tiles and the top. The block holds 9.4%
+more cells than the estimate of 447,000. Repair for the 941 ps clock, hold
+repair, scan and the clock trees add 23% to the synthesized count, mostly
+as buffers (21% of the placed cells).
 
 16 RTL freeze
 =============
