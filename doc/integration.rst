@@ -496,3 +496,80 @@ The hand-off Liberty views do not depend on the memories directly,
 because no port path passes through a memory. When corner views of the
 memories become available, the top must be signed off again with them and
 its views rebuilt.
+
+10 Known limitations
+====================
+
+The limitations below hold for the signed-off databases of release 1.0
+and for the flow that built them.
+
+- Each ECO repair sees the nets that it makes without wires, so its own
+  slack figure is optimistic until the next extraction.
+- The ECO's first two rounds load both corners in one session, and only
+  the third round judges hold at the fast corner alone.
+- The signed-off top has +6.9 ps of hold at FF and +1.1 ps of flat setup
+  at SS, on the tile's own broadcast path (``norm_t_probability`` into
+  ``term_t``, +1.0 ps in the tile alone). The clock slew at the top's
+  registers is 59.1 ps against 60 ps (47.6 ps in run top-signoff-7). The
+  worst pin is ``g_segment[0].u_segment.segment_busy``, at the far end of
+  the leaf net ``clknet_leaf_24_clk_trunk_regs`` (13 registers, 22.1 fF).
+  In a path report at TT on the final top of run top-eco-14, the edge
+  slows from 17.4 ps at the leaf buffer to 58.8 ps at that pin, with
+  18.6 ps of wire delay, because the register stands far from its leaf's
+  other loads.
+- The top's Liberty views are exact only at the constraints' port
+  conditions (section 8), which are ``BUFx4_ASAP7_75t_R`` on every input,
+  4 fF on ``trk_ready`` and 10 fF on the other outputs. The setup and hold
+  arcs are single values, so a slower input edge changes the requirement
+  inside the block and the view does not follow. Away from the specified
+  load the output tables, and the clock tree arcs, keep the figures of
+  ``write_timing_model``, timed through the tiles' views. The
+  earliest-path arc of each output is told apart by ``sdf_cond``, because
+  OpenSTA keeps only one of two alike arcs. The view check tests the views
+  at the constraints' conditions only, and the arcs are read from the
+  hand-off's netlists and parasitics, which hold the same content as the
+  flat run's. A probe with ``BUFx2_ASAP7_75t_R`` drivers and twice the
+  loads (8 and 20 fF), in the flat run and in the check's wrapper alike,
+  read 405 of 854 checks over 5 ps at SS and 314 at FF (run
+  top-signoff-11, section 2.5). The ``scan_out`` ports read 9.5 to
+  40.1 ps optimistic at setup and 8.5 to 36.2 ps at hold, because their
+  long nets inside the block are lumped into the model's load steps. The
+  other ports read within 6.5 ps at SS and 3.0 ps at FF.
+- The loop's legalization moves cells that a pass did not change, and
+  every net of a moved cell is routed again. In the first pass of run
+  top-eco-14 that was 482 nets for 11 buffers and 40 resized cells, and
+  the pass read 25.7 ps below its own figure. With unchanged cells locked,
+  the same pass moved 48 cells and would route 106 nets (placement only,
+  not routed or timed, run top-eco-14, section 3). That change is not in
+  the flow.
+- The tile pin margins of the ECO come from the measured error of one
+  layout. The same pin differs by up to 53 ps between the sixteen copies.
+- One ECO attempt at 10 threads stopped on a pin without an access point
+  before the pin access check was added. The check has not yet been seen
+  to act on a run that needed it.
+- The register tree's target carries a routing offset measured on one
+  layout (34.3 ps at SS). A change to the H-tree's wires needs it measured
+  again.
+- Four of the tile's mutants survive. The verification plan (section 3)
+  gives the reason why each changes no output of the top.
+- The scan output ports' nets are long. On the database of run
+  top-eco-11's first loop check, 40 ``scan_out`` ports read over 288 ps of
+  slew at SS with the specification's 10 fF load, and 15 over the cells'
+  320 ps limit (worst ``scan_out[12]``, 424.4 ps). The slew check of
+  sign-off reads the cells' limits and does not count ports. The ports lie
+  on the die's top and bottom edges about 100 um from their drivers, with
+  no cell row between the tiles. BUFx12f drivers, which the loop now puts
+  in, left one port over 288 ps (317.6 ps) on that database before any
+  rerouting. The ports' placement is the cause and stays as it is.
+- The late stages' recipes in ``flow/top/late.mk`` are not part of any
+  stage's hash.
+- A build from an empty folder is long, about 9 hours in all. In run
+  top-eco-13 the tile took 34 minutes, the top from floorplan to its ECO
+  2 hours 20 minutes and the timing pass's two rounds 1 hour 50 minutes.
+  In run top-eco-14 the loop took 1 hour 29 minutes, its hold round
+  55 minutes (8 nets routed again, most of the time in the router's first
+  pass over the die), the final stage and views 9 minutes, and the
+  sign-off of both levels with the own checks about 1 hour (top drc
+  34 minutes).
+- The memories have only typical timing views, so top figures near them
+  are estimates (section 9).

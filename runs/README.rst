@@ -104,3 +104,45 @@ stitching. Its netlist, DEF, LEF and Liberty views are identical to those
 of run tile-route-1, on which run tile-signoff-1 was made. Its SPEF
 differs only in the date line, and its GDS in 1,398 bytes, which were not
 compared further.
+
+4 History
+=========
+
+The stages of the release make at commit 95deb38 (runs tile-signoff-10 and
+top-signoff-11) were found unchanged from those that the same command
+built at commit e084ab5 in run top-eco-14. That run went on from the
+stamps of run top-eco-13, a build from an empty folder at commit 84f1f1e
+that stopped in the loop stage, and no stage's inputs changed between the
+two runs but the loop's comment. Builds from an empty folder at commits
+84b6951 and 84f1f1e, made on two machines, wrote the same figures stage by
+stage, and the second round of the timing pass wrote the same database bit
+for bit.
+
+The top's register tree arrives with the tiles' registers, 4.1 ps apart at
+SS against 41.5 ps in run top-signoff-8, because the tree stage takes the
+H-tree's routing offset off its target (commit 6d2c369).
+
+The timing pass repeats on extracted wires. The loop stage met setup and
+slew at SS after two slew passes, with setup reading -24.8 ps, -5.6 ps and
+then +15.4 ps, and a hold round at FF followed. Each pass that routes again
+lands below its own figure, by 25.7 ps in the first pass. The pass's
+legalization moves cells that the pass did not change, and their nets are
+routed again (run top-eco-14, section 3).
+
+The top's Liberty views take every setup, hold and clock-to-output arc
+from the flat timing of both levels at the constraints' driving cells and
+loads. Each output has a second clock-to-output arc for the earliest path,
+so that hold at the chip counts from it. The view check before and after
+this change is given below, over the 854 port checks.
+
+.. table:: View check against flat timing
+
+   ==============  =======================  =======================
+   Views of run    Checks over 5 ps at SS   Checks over 5 ps at FF
+   ==============  =======================  =======================
+   top-signoff-10  692                      461
+   top-signoff-11  0                        0
+   ==============  =======================  =======================
+
+With the views of run top-signoff-11, every check reads within 0.1 ps of
+flat timing at SS and FF.
