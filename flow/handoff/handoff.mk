@@ -65,26 +65,11 @@ handoff_session = { $(2) $(HANDOFF_OPENROAD) $(3) > $(1) 2>&1 || { tail -5 $(1);
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-.PHONY: handoff-views check-view
+.PHONY: handoff handoff-tile handoff-views check-view
 
-# The kit has one extraction model, so the SS and FF parasitics are one
-# extraction under two names. The top's Liberty reads both levels' netlists
-# and parasitics flat, so its step comes after the tile's.
-handoff:
-	$(call handoff_step,top_spef,$(HANDOFF_TOP_SPEF),$(HANDOFF)/tva_ff.spef, \
-	    $(call handoff_session,$(HANDOFF_WORK)/tva/extract.log,HANDOFF_DB=$(TOP_FINAL) HANDOFF_WORK=$(HANDOFF_WORK)/tva RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,flow/handoff/extract.tcl) && \
-	    for corner in ss ff; do \
-	        { echo "// tva_$$corner.spef: written by make handoff (flow/handoff/extract.tcl)"; \
-	          cat $(HANDOFF_WORK)/tva/tva.spef; } > $(HANDOFF)/tva_$$corner.spef || exit 1; \
-	    done)
-	$(call handoff_step,top_abstract,$(HANDOFF_TOP_ABSTRACT),$(HANDOFF)/tva_pg.v, \
-	    cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tva.gds && \
-	    $(call handoff_session,$(HANDOFF_WORK)/tva/abstract.log,$(HANDOFF_TOP),flow/handoff/abstract.tcl))
-	$(call handoff_step,top_sdc,$(HANDOFF_TOP_SDC),$(HANDOFF)/tva_shift.sdc, \
-	    for mode in func shift; do \
-	        $(call handoff_session,$(HANDOFF_WORK)/tva/sdc_$$mode.log,$(HANDOFF_TOP) HANDOFF_CORNER=SS \
-	            HANDOFF_SPEF=$(HANDOFF)/tva_ss.spef HANDOFF_MODE=$$mode HANDOFF_SDC=flow/top/tva_$$mode.sdc,flow/handoff/sdc.tcl) || exit 1; \
-	    done)
+# The tile's views come first, so that its sign-off can start while the
+# top is still being built.
+handoff-tile:
 	$(call handoff_step,tile_copies,$(HANDOFF_TILE_COPIES),$(HANDOFF)/tva_tile_ff.spef, \
 	    cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/tva_tile.gds && \
 	    for corner in ss ff; do \
@@ -102,6 +87,25 @@ handoff:
 	    for corner in SS TT FF; do \
 	        $(call handoff_session,$(HANDOFF_WORK)/tva_tile/liberty_$$corner.log,$(HANDOFF_TILE) HANDOFF_CORNER=$$corner \
 	            HANDOFF_SPEF=$(HANDOFF)/tva_tile_ss.spef HANDOFF_SDC=flow/tile/tva_tile_func.sdc,flow/handoff/liberty.tcl) || exit 1; \
+	    done)
+
+# The kit has one extraction model, so the SS and FF parasitics are one
+# extraction under two names. The top's Liberty reads both levels' netlists
+# and parasitics flat, so its step comes after the tile's.
+handoff: handoff-tile
+	$(call handoff_step,top_spef,$(HANDOFF_TOP_SPEF),$(HANDOFF)/tva_ff.spef, \
+	    $(call handoff_session,$(HANDOFF_WORK)/tva/extract.log,HANDOFF_DB=$(TOP_FINAL) HANDOFF_WORK=$(HANDOFF_WORK)/tva RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,flow/handoff/extract.tcl) && \
+	    for corner in ss ff; do \
+	        { echo "// tva_$$corner.spef: written by make handoff (flow/handoff/extract.tcl)"; \
+	          cat $(HANDOFF_WORK)/tva/tva.spef; } > $(HANDOFF)/tva_$$corner.spef || exit 1; \
+	    done)
+	$(call handoff_step,top_abstract,$(HANDOFF_TOP_ABSTRACT),$(HANDOFF)/tva_pg.v, \
+	    cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/tva.gds && \
+	    $(call handoff_session,$(HANDOFF_WORK)/tva/abstract.log,$(HANDOFF_TOP),flow/handoff/abstract.tcl))
+	$(call handoff_step,top_sdc,$(HANDOFF_TOP_SDC),$(HANDOFF)/tva_shift.sdc, \
+	    for mode in func shift; do \
+	        $(call handoff_session,$(HANDOFF_WORK)/tva/sdc_$$mode.log,$(HANDOFF_TOP) HANDOFF_CORNER=SS \
+	            HANDOFF_SPEF=$(HANDOFF)/tva_ss.spef HANDOFF_MODE=$$mode HANDOFF_SDC=flow/top/tva_$$mode.sdc,flow/handoff/sdc.tcl) || exit 1; \
 	    done)
 	$(call handoff_step,top_liberty,$(HANDOFF_TOP_LIBERTY),$(HANDOFF)/tva_ff.lib, \
 	    for corner in SS FF; do \

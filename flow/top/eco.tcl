@@ -1,22 +1,18 @@
 # =============================================================================
 # eco.tcl
-# Clock leaf, tile input, slew, setup and hold repair on the routed top
+# Detailed routing and post-route repair of the top
 # =============================================================================
 
-# Runs through the flow's run target between routing and the final stage,
-# in two passes on the routed and filled database:
-#   1. structure: long clock leaves are cut and slow tile inputs buffered,
-#      and what changed is routed and extracted again;
-#   2. repair: slew, setup and hold are repaired on those extracted wires,
-#      and what changed is routed again.
-# The first pass comes first because the extracted parasitics of a net
-# whose pins change no longer fit it, and clock arrivals on estimated wires
-# would steer the hold repair. The result replaces 5_route.odb, and
-# 5_3_fillcell.odb stays as the router left it, so the stage can run again.
+# The top is routed and repaired in one session, so that the router keeps
+# its own view of the routed die and each repair routes only the nets that
+# it changed (eco_route.tcl). Extraction, the choice of threshold swaps and
+# the hold check at FF alone run in sessions of their own on databases
+# saved on the way, and the result is 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] legalizer.tcl]
 source [file join [file dirname [info script]] pin_access.tcl]
+source [file join [file dirname [info script]] eco_rounds.tcl]
 
 # The flow's stages set the cells left out of repair in their own scripts,
 # and load_design does not. Without them the repair of run top-eco-2 put
@@ -29,57 +25,13 @@ if {$trunk ne "NULL"} {
     $trunk rename clk_trunk_buffer
 }
 
-set spef $::env(RESULTS_DIR)/5_eco.spef
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-# Footprint of every net before the repair
-proc net_footprints {} {
-    set footprints [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set footprints [$net getName] [lsort $pins]
+# Saved database, its extraction read back
+proc save_extracted {database} {
+    write_db $database.odb
+    extract_to $database.odb $database.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $database.spef
     }
-    return $footprints
-}
-
-# Nets whose pins were added, removed, resized or moved lose their wires,
-# so that detailed routing takes them up again from the new guides.
-proc route_changed {before pass} {
-    ensure_pin_access
-    set rerouted 0
-    dict for {name pins} [net_footprints] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [[ord::get_db_block] findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-    puts "Pass $pass, nets to route again: $rerouted"
-    global_route -end_incremental
-
-    set route_args {}
-    append_env_var route_args dbProcessNode -db_process_node 1
-    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${pass}_drc.rpt -verbose 1 {*}$route_args
 }
 
 # Worst slew at the registers' clock pins and at the tiles' inputs
@@ -99,12 +51,38 @@ proc report_edges {} {
     }
     puts [format "Worst slew: %.1f ps at a register clock pin, %.1f ps at a tile input" $clock_worst $tile_worst]
 }
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -drc_report_iter_step 5 -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+    error "detailed routing left unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+save_extracted $::env(RESULTS_DIR)/5_2_route
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 report_edges
 
 # =============================================================================
 # Pass 1: structure
 # =============================================================================
-remove_fillers
+# Long clock leaves are cut and slow tile inputs buffered first, and what
+# changed is routed and extracted again, because clock arrivals on
+# estimated wires would steer the hold repair.
+lock_snapshot
 set before [net_footprints]
 global_route -start_incremental
 
@@ -120,10 +98,13 @@ global_route -start_incremental
 # the register tree, stretch along the band, so their clock pins see up to
 # 130 ps of slew against the specification's 60 ps. The slew there is the
 # wire's, so it is nearly the same at SS and TT. Each such leaf is cut into
-# groups of sinks no wider than 25 um, and each group beyond the first gets
-# a copy of the leaf buffer, fed from the same net. The registers keep
-# their depth in the tree.
-set clock_leaf_slew  55.0
+# groups of sinks no wider and no taller than 25 um, and each group beyond
+# the first gets a copy of the leaf buffer, fed from the same net. The
+# registers keep their depth in the tree. Leaves over 45 ps are cut: with
+# 55 ps, the structure pass of run top-eco-14 left 65.1 ps at a register,
+# and the signed-off top had 59.1 ps at g_segment[0].u_segment.segment_busy,
+# 18.6 ps of wire away from the other loads of its leaf.
+set clock_leaf_slew  45.0
 set clock_group_span [expr {25 * [[ord::get_db_block] getDefUnits]}]
 
 proc inst_center {inst} {
@@ -150,25 +131,29 @@ dict for {name net} $long_leaves {
         } elseif {[[[$iterm getInst] getMaster] isBlock]} {
             lappend macros $iterm
         } else {
-            lappend sinks [list [lindex [inst_center [$iterm getInst]] 0] $iterm]
+            lassign [inst_center [$iterm getInst]] x y
+            lappend sinks [list $x $y $iterm]
         }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         puts "Clock leaf $name: driver is no buffer, left as it is"
         continue
     }
-    # Groups along x, each no wider than the span
+    # Groups along x, each no wider and no taller than the span
     set groups {}
     set group {}
-    set start 0
+    set start_x 0
+    set start_y 0
     foreach sink [lsort -integer -index 0 $sinks] {
-        lassign $sink x iterm
-        if {[llength $group] > 0 && $x - $start > $clock_group_span} {
+        lassign $sink x y iterm
+        if {[llength $group] > 0 &&
+            ($x - $start_x > $clock_group_span || abs($y - $start_y) > $clock_group_span)} {
             lappend groups $group
             set group {}
         }
         if {[llength $group] == 0} {
-            set start $x
+            set start_x $x
+            set start_y $y
         }
         lappend group $iterm
     }
@@ -263,21 +248,8 @@ dict for {key pins} $tile_groups {
 }
 puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
 
-detailed_placement
-route_changed $before structure
-
-# The changed database is extracted in a session of its own, since
-# extract_parasitics drops the router's patches from the database that it
-# runs on, and read back for the repair.
-set structure $::env(RESULTS_DIR)/5_5_eco_structure
-write_db $structure.odb
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-exec env ECO_EXTRACT_DB=$structure.odb ECO_EXTRACT_SPEF=$structure.spef \
-    $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-    read_spef -corner $corner $structure.spef
-}
+route_changed structure $before
+save_extracted $::env(RESULTS_DIR)/5_5_eco_structure
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
@@ -286,6 +258,7 @@ report_edges
 # =============================================================================
 # Pass 2: repair
 # =============================================================================
+lock_snapshot
 set before [net_footprints]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -307,11 +280,92 @@ repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal \
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-detailed_placement
-route_changed $before repair
+route_changed repair $before
+
+# =============================================================================
+# Pass 3: timing
+# =============================================================================
+set round $::env(RESULTS_DIR)/5_7_eco_loop
+save_extracted $round
+# Passes with slew repair while the extracted result misses
+# Run top-signoff-8 ended with 6 slew violations and -21.9 ps of setup at
+# SS after its second round, which nothing had extracted and judged again.
+# A pass with slew misses buffers them and repairs setup by threshold
+# swaps, so that only the new buffers' nets and their neighbours' are
+# routed again. A pass without slew misses swaps thresholds and routes
+# nothing, and its extracted figure is the repair's own. Only when such a
+# pass leaves setup missing does the next one size cells too, and since
+# its reroute moves setup again, a threshold pass follows it: in the loop
+# test on run top-eco-11's database, sizing predicted 20 ps of margin and
+# its check read -7.1 ps. Six passes at most.
+set ::footprint_by_geometry 1
+set pass 0
+set moves vt
+set last ""
+while {1} {
+    if {$pass > 0} {
+        save_extracted $round
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $round.spef
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slews [sta::max_slew_violation_count]
+    puts [format "Timing pass check %d: setup %.1f ps, %d slew violations" $pass $setup $slews]
+    if {($setup >= 0 && $slews == 0) || $pass >= 6} break
+    report_check_types -max_slew -violators
+    report_checks -path_delay max -group_path_count 5 -format end -digits 1
+    incr pass
+    if {$slews == 0 && $last ne "swap"} {
+        threshold_round $pass $round
+        set last swap
+    } else {
+        if {$last eq "swap"} { set moves all }
+        repair_round $pass slew 20 $moves
+        set last route
+    }
+}
+if {$setup < 0 || $slews > 0} {
+    puts [format "Timing pass ends after %d passes with setup %.1f ps and %d slew violations" $pass $setup $slews]
+}
+
+
+# =============================================================================
+# Pass 4: hold at FF alone
+# =============================================================================
+# The endpoints and their buffer counts come from a session with the fast
+# corner alone (eco_choose.tcl), on the saved result of the timing pass.
+file delete $round.hold
+exec env ECO_HOLD_ROUND=$round CORNERS=fast \
+    [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] \
+    -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join $::eco_script_dir eco_choose.tcl] >@ stdout 2>@ stderr
+if {![file exists $round.hold]} {
+    error "the hold check at FF wrote no list"
+}
+lock_snapshot
+set before [net_footprints]
+global_route -start_incremental
+set inserted 0
+set stream [open $round.hold]
+foreach line [split [read $stream] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name count
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        set pin [sta::get_port_pin [get_ports $name]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -buffer_name eco_hold_fast -net_name eco_hold_fast_net
+        incr inserted
+    }
+}
+close $stream
+puts "Hold buffers at FF: $inserted"
+route_changed hold $before
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -5,29 +5,26 @@
 
 # Synthesis hashes top.mk, since its variables reach every stage, so these
 # stages are kept here: a change to one of them reruns that stage and the
-# ones after it, and not the top from synthesis. The recipes below are not
-# hashed; a changed recipe needs its stage's stamp under build/top removed.
+# ones after it, and not the top from synthesis. The clock tree stage
+# hashes this file, so a changed recipe reruns the stages from the tree on.
 
 # -----------------------------------------------------------------------------
 # Stage inputs
 # -----------------------------------------------------------------------------
-TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl \
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/late.mk flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl \
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
-TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/legalizer.tcl flow/top/pin_access.tcl
-TOP_TIMING_INPUTS    = $(TOP_WORK)/eco.sha flow/top/extract.tcl flow/top/eco_timing.tcl flow/top/eco_rounds.tcl \
-                       flow/top/legalizer.tcl flow/top/pin_access.tcl
-TOP_LOOP_INPUTS      = $(TOP_WORK)/eco_timing.sha flow/top/extract.tcl flow/top/eco_loop.tcl flow/top/eco_rounds.tcl \
-                       flow/top/legalizer.tcl flow/top/pin_access.tcl
-TOP_FINAL_INPUTS     = $(TOP_WORK)/eco_loop.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_rounds.tcl \
+                       flow/top/eco_route.tcl flow/top/eco_choose.tcl flow/top/legalizer.tcl flow/top/pin_access.tcl
+TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: top-cts top-route top-eco top-eco-timing top-eco-loop top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_CTS_INPUTS),route eco eco_timing eco_loop final,$(TOP_CTS), \
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),route eco final,$(TOP_CTS), \
 	    $(TOP_LATE_ORFS) clean_cts clean_route clean_finish && \
 	    $(TOP_LATE_ORFS) do-cts && \
 	    for corner in SS FF; do \
@@ -38,32 +35,17 @@ top-cts: top-place
 # grt_check.tcl stops the stage after global routing unless timing is
 # nearly met, so that detailed routing starts only from a sound database.
 top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),eco eco_timing eco_loop final,$(TOP_ROUTED), \
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),eco final,$(TOP_RESULTS)/5_1_grt.odb, \
 	    $(TOP_LATE_ORFS) clean_route clean_finish && \
-	    $(TOP_LATE_ORFS) do-5_1_grt && \
-	    $(TOP_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	    $(TOP_LATE_ORFS) do-5_1_grt do-5_route.sdc)
 
-# eco.tcl repairs slew and hold on extracted wires and routes what changed.
-# It reads 5_3_fillcell.odb and writes 5_route.odb, so it can run again.
+# eco.tcl routes the top and repairs it on extracted wires in one session.
+# It reads 5_1_grt.odb and writes 5_route.odb, so it can run again.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),eco_timing eco_loop final,$(TOP_RESULTS)/5_eco.spef, \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run && \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
-	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco.odb)
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),final,$(TOP_ROUTED), \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run)
 
-# eco_timing.tcl repairs setup and hold twice more on the extracted ECO. It
-# reads the ECO's result from 5_5_eco.odb, so it can run again.
-top-eco-timing: top-eco
-	$(call top_stage,eco_timing,$(TOP_TIMING_INPUTS),eco_loop final,$(TOP_RESULTS)/5_6_eco_timing_2.spef, \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing run)
-
-# eco_loop.tcl repairs until setup and slew are met on extracted wires, then
-# hold at FF alone. It reads 5_6_eco_timing_2.odb and works on a copy.
-top-eco-loop: top-eco-timing
-	$(call top_stage,eco_loop,$(TOP_LOOP_INPUTS),final,$(TOP_ROUTED), \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_loop.tcl RUN_LOG_NAME_STEM=5_7_eco_loop run)
-
-top-final: top-eco-loop
+top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
 	    $(TOP_LATE_ORFS) clean_finish && \
 	    $(TOP_LATE_ORFS) do-finish do-gds && \

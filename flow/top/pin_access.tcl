@@ -31,6 +31,9 @@ proc ensure_pin_access {} {
         }
         puts "Pin access: $name has a pin without an access point, padded and placed again"
         set_placement_padding -instances [list [sta::find_instance $name]] -left 1 -right 1
+        if {[info exists ::eco_free_cells]} {
+            lappend ::eco_free_cells $name
+        }
         detailed_placement
     }
     error "pin access: pins without an access point after 10 attempts"

@@ -1,0 +1,133 @@
+# =============================================================================
+# eco_route.tcl
+# Cell locks and incremental routing for the ECO passes
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Cell locks
+# -----------------------------------------------------------------------------
+# Only new and resized cells move when a pass legalizes. Without the locks
+# the first loop pass of run top-eco-14 moved cells that it had not
+# changed, and every net of a moved cell lost its wires (482 nets for 51
+# changes). A pass takes a snapshot of every cell's outline before its
+# edits. Each cell that still has that outline is LOCKED around the
+# legalizer and PLACED again after it. A cell that pin_access.tcl pads is
+# left free, since it must move.
+proc lock_snapshot {} {
+    set ::eco_outlines [dict create]
+    set ::eco_free_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        dict set ::eco_outlines [$inst getName] [list [$master getWidth] [$master getHeight]]
+    }
+}
+
+if {[info commands ::eco_unlocked_detailed_placement] eq ""} {
+    rename ::detailed_placement ::eco_unlocked_detailed_placement
+    proc ::detailed_placement {args} {
+        if {![info exists ::eco_outlines]} {
+            error "detailed_placement in an ECO pass without a snapshot of the outlines"
+        }
+        set block [ord::get_db_block]
+        set locked {}
+        set free 0
+        set places [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set name [$inst getName]
+            set master [$inst getMaster]
+            dict set places $name [$inst getLocation]
+            if {$name ni $::eco_free_cells && [dict exists $::eco_outlines $name] &&
+                [dict get $::eco_outlines $name] eq [list [$master getWidth] [$master getHeight]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            } else {
+                incr free
+            }
+        }
+        set failed [catch {::eco_unlocked_detailed_placement {*}$args} result options]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set moved 0
+        dict for {name location} $places {
+            if {[[$block findInst $name] getLocation] ne $location} { incr moved }
+        }
+        puts "ECO legalization: [llength $locked] cells locked, $free new, resized or padded, $moved moved"
+        return -options $options $result
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Incremental routing
+# -----------------------------------------------------------------------------
+# The detailed router rips up and routes again every net that has a route
+# guide. global_route -end_incremental leaves guides on every net, so each
+# ECO pass of runs top-eco-13 and -14 routed the whole die again from its
+# guides (track assignment of 105,008 vertical wires for 8 changed nets,
+# 15,274 violations after the first iteration, 53 minutes), and the
+# extracted wires of unchanged nets did not hold. Here the nets that keep
+# their wires lose their guides, so the router keeps their wires and routes
+# only the nets without wires.
+#
+# The router's own schedule sweeps the whole die three times before it
+# turns to the violations, 9 to 13 minutes a sweep on the top. It is
+# therefore stepped: one sweep that routes the nets without wires, then the
+# schedule's repair steps, which work where violations are, until none is
+# left. The steps' arguments are those of the router's own schedule (route
+# shape cost 8, marker cost 32). This needs the router's state from an
+# earlier call in the same session: a router that reads a routed database
+# afresh finds 263 violations on nets that nothing changed (small notches
+# and end-of-line spacing within one net, on the release database of run
+# top-eco-14), and the repair steps then sweep the die for them.
+proc route_unwired {drc_report} {
+    set kept 0
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unwired }
+            continue
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        incr kept
+    }
+    puts "Incremental routing: $unwired nets to route, $kept keep their wires"
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -single_step_dr -output_drc $drc_report -verbose 1 {*}$route_args
+
+    # Sweep in incremental mode (ripup mode 3), then repair (mode 0)
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set steps {
+        {7 -1 8 8 32 16 0.95} {7 -2 8 8 32 16 0.95} {7 -3 8 8 32 16 0.95}
+        {7 -4 8 8 32 16 0.95} {7 -5 8 8 32 16 0.95} {7 -6 8 8 32 16 0.95}
+        {7  0 8 16 32 24 0.95} {7 -1 8 16 32 24 0.95} {7 -2 8 16 32 24 0.95}
+        {7 -3 8 16 32 24 0.95} {7 -4 8 16 32 24 0.95} {7 -5 8 16 32 32 0.95}
+        {7 -6 8 16 32 32 0.95} {7  0 8 32 32 32 0.95} {7 -1 8 32 32 32 0.95}
+        {7 -2 8 32 32 80 0.95} {7 -3 8 32 32 80 0.95} {7 -4 8 32 32 80 0.95}
+        {7 -6 8 32 32 80 0.95} {7  0 8 64 64 80 0.95} {7 -1 8 64 64 80 0.95}
+        {7 -2 8 64 64 80 0.95} {7 -3 8 64 64 80 0.95} {7 -5 8 64 64 400 0.95}
+        {7 -6 8 64 64 400 0.95}
+    }
+    set step 0
+    foreach arguments $steps {
+        set violations [detailed_route_num_drvs]
+        puts "Incremental routing: $violations violations after step $step"
+        if {$violations == 0} break
+        incr step
+        drt::step_dr {*}$arguments 0 0
+    }
+    drt::step_end
+    set violations [detailed_route_num_drvs]
+    puts "Incremental routing: $violations violations after $step repair steps"
+    if {$violations > 0} {
+        error "incremental routing left $violations violations"
+    }
+}

@@ -88,16 +88,19 @@ four-state reset check.
 `make -k signoff` builds both levels from the RTL to GDS with their
 hand-off views (`make handoff`), runs `signoff` on each level and then the
 own checks across both levels: scan shift, reset-X, floorplan, scan, SLVT,
-flat timing, `make view-error`, `make check-view` and the IR sum. It
-refuses `-j` because each stage sets its own thread count, and at fixed
-`TOP_LATE_CORES` and `SIGNOFF_JOBS` the runs repeat figure for figure.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `--release` applies
-the release bars. A stage runs again only when the hash of its inputs
-changes. The recipes in `flow/top/late.mk` are not hashed, and a changed
-one needs its stage's stamp under `build/top` removed. The stages and
-checks also run alone (`make tile-views`, `top-route`, `top-eco`,
-`top-eco-timing`, `top-eco-loop`, `top-final`, `scan-shift-top`,
-`function`, `early`, `checks`), and `make handoff-views` renews `views/`.
+flat timing, `make view-error`, `make check-view` and the IR sum. The
+tile's sign-off starts in the background once its views exist, with
+`SIGNOFF_TILE_JOBS` threads beside the top's `TOP_LATE_CORES`, the shift
+simulations and the reset check run beside the top's sign-off, and the
+other own checks run after it in two groups of at most 14 threads. make
+itself refuses `-j`, and at fixed thread counts the runs repeat figure for
+figure. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `--release`
+applies the release bars. A stage runs again only when the hash of its
+inputs changes, and the top's stages from the clock tree on also hash
+`flow/top/late.mk`. The stages and checks also run alone (`make
+tile-views`, `top-route` for the global route, `top-eco` for detailed
+routing and repair, `top-final`, `scan-shift-top`, `function`, `early`,
+`checks`, `estimate-error`), and `make handoff-views` renews `views/`.
 
 The signed-off figures above come from `make -k signoff TOP_LATE_CORES=12
 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` at commit 95deb38 (runs
