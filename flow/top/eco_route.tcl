@@ -103,31 +103,109 @@ proc route_unwired {drc_report} {
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     detailed_route -single_step_dr -output_drc $drc_report -verbose 1 {*}$route_args
 
-    # Sweep in incremental mode (ripup mode 3), then repair (mode 0)
+    # Sweep in incremental mode (ripup mode 3)
     drt::step_dr 7 0 3 8 0 8 0.95 3 1
+
+    # Rows 3 to 64 of the router's schedule: window, offset, maze
+    # iterations, route shape, marker and fixed shape costs, marker decay
+    # and ripup mode (0 violations, 1 all, 2 near violations)
     set steps {
-        {7 -1 8 8 32 16 0.95} {7 -2 8 8 32 16 0.95} {7 -3 8 8 32 16 0.95}
-        {7 -4 8 8 32 16 0.95} {7 -5 8 8 32 16 0.95} {7 -6 8 8 32 16 0.95}
-        {7  0 8 16 32 24 0.95} {7 -1 8 16 32 24 0.95} {7 -2 8 16 32 24 0.95}
-        {7 -3 8 16 32 24 0.95} {7 -4 8 16 32 24 0.95} {7 -5 8 16 32 32 0.95}
-        {7 -6 8 16 32 32 0.95} {7  0 8 32 32 32 0.95} {7 -1 8 32 32 32 0.95}
-        {7 -2 8 32 32 80 0.95} {7 -3 8 32 32 80 0.95} {7 -4 8 32 32 80 0.95}
-        {7 -6 8 32 32 80 0.95} {7  0 8 64 64 80 0.95} {7 -1 8 64 64 80 0.95}
-        {7 -2 8 64 64 80 0.95} {7 -3 8 64 64 80 0.95} {7 -5 8 64 64 400 0.95}
-        {7 -6 8 64 64 400 0.95}
+        {7  0  8    8   32   16 0.95 0}
+        {7 -1  8    8   32   16 0.95 0}
+        {7 -2  8    8   32   16 0.95 0}
+        {7 -3  8    8   32   16 0.95 0}
+        {7 -4  8    8   32   16 0.95 0}
+        {7 -5  8    8   32   16 0.95 0}
+        {7 -6  8    8   32   16 0.95 0}
+        {7  0  8   16   32   24 0.95 0}
+        {7 -1  8   16   32   24 0.95 0}
+        {7 -2  8   16   32   24 0.95 0}
+        {7 -3  8   16   32   24 0.95 0}
+        {7 -4  8   16   32   24 0.95 0}
+        {7 -5  8   16   32   32 0.95 0}
+        {7 -6  8   16   32   32 0.95 0}
+        {7 -3  8    8   32   32 0.95 1}
+        {7  0  8   32   32   32 0.95 0}
+        {7 -1  8   32   32   32 0.95 0}
+        {7 -2  8   32   32   80 0.95 0}
+        {7 -3  8   32   32   80 0.95 0}
+        {7 -4  8   32   32   80 0.95 0}
+        {7 -5  8    8   32   80 0.95 2}
+        {7 -6  8   32   32   80 0.95 0}
+        {5 -2  8    8   32   80 0.95 1}
+        {7  0  8   64   64   80 0.95 0}
+        {7 -1  8   64   64   80 0.95 0}
+        {7 -2  8   64   64   80 0.95 0}
+        {7 -3  8   64   64   80 0.95 0}
+        {7 -4  8    8   32  400 0.95 2}
+        {7 -5  8   64   64  400 0.95 0}
+        {7 -6  8   64   64  400 0.95 0}
+        {3 -1  8    8   32  400 0.95 1}
+        {7  0  8  128  128  400 0.95 0}
+        {7 -1  8  128  128  400 0.95 0}
+        {7 -2  8  128  128  400 0.95 0}
+        {7 -3  8    8   32  400 0.95 2}
+        {7 -4  8  128  128  400 0.95 0}
+        {7 -5  8  128  128  400 0.95 0}
+        {7 -6  8  128  128  800 0.99 0}
+        {3 -2  8    8   32  800 0.99 1}
+        {7  0 16  128  128  800 0.99 0}
+        {7 -1 16  128  128  800 0.99 0}
+        {7 -2 16    8   32  800 0.99 2}
+        {7 -3 16  128  128  800 0.99 0}
+        {7 -4 16  128  128  800 0.99 0}
+        {7 -5 16  128  128  800 0.99 0}
+        {7 -6 16  128  128  800 0.99 0}
+        {3  0  8    8   32  800 0.99 1}
+        {7  0 32  256  256  800 0.999 0}
+        {7 -1 32    8   32  800 0.999 2}
+        {7 -2 32  256  256  800 0.999 0}
+        {7 -3 32  256  256  800 0.999 0}
+        {7 -4 32  256  256  800 0.999 0}
+        {7 -5 32  256  256  800 0.999 0}
+        {7 -6 32  256  256  800 0.999 0}
+        {3 -1  8    8   32  800 0.999 1}
+        {7  0 64    8   32  800 0.999 2}
+        {7 -1 64  512  512  800 0.999 0}
+        {7 -2 64  512  512  800 0.999 0}
+        {7 -3 64  512  512  800 0.999 0}
+        {7 -4 64  512  512  800 0.999 0}
+        {7 -5 64  512  512  800 0.999 0}
+        {7 -6 64  512  512  800 0.999 0}
     }
     set step 0
+    set best [detailed_route_num_drvs]
+    set since_best 0
     foreach arguments $steps {
         set violations [detailed_route_num_drvs]
         puts "Incremental routing: $violations violations after step $step"
-        if {$violations == 0} break
+        if {$violations == 0 || $since_best >= 8} break
         incr step
-        drt::step_dr {*}$arguments 0 0
+        lassign $arguments size offset maze route_cost marker_cost fixed_cost decay mode
+        drt::step_dr $size $offset $maze $route_cost $marker_cost $fixed_cost $decay $mode 0
+        if {[detailed_route_num_drvs] < $best} {
+            set best [detailed_route_num_drvs]
+            set since_best 0
+        } else {
+            incr since_best
+        }
     }
     drt::step_end
     set violations [detailed_route_num_drvs]
     puts "Incremental routing: $violations violations after $step repair steps"
+    if {$violations == 0} return
+
+    # Violations that the steps cannot remove lie on nets that kept their
+    # wires and so have no guide: in run top-eco-16, 86 shorts and spacing
+    # violations on M1 and M2 where the structure pass's 1,488 new cells
+    # stand under such wires. Every net then gets its guides back and the
+    # router runs its own schedule over the whole die, as a full route.
+    puts "Incremental routing: $violations violations left, routing again with every guide"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+    set violations [detailed_route_num_drvs]
     if {$violations > 0} {
-        error "incremental routing left $violations violations"
+        error "detailed routing left $violations violations"
     }
 }
