@@ -80,7 +80,7 @@ if {[info commands ::eco_unlocked_detailed_placement] eq ""} {
 # afresh finds 263 violations on nets that nothing changed (small notches
 # and end-of-line spacing within one net, on the release database of run
 # top-eco-14), and the repair steps then sweep the die for them.
-proc route_unwired {drc_report} {
+proc route_unwired {drc_report {attempt 1}} {
     set kept 0
     set unwired 0
     foreach net [[ord::get_db_block] getNets] {
@@ -198,8 +198,38 @@ proc route_unwired {drc_report} {
     # Violations that the steps cannot remove lie on nets that kept their
     # wires and so have no guide: in run top-eco-16, 86 shorts and spacing
     # violations on M1 and M2 where the structure pass's 1,488 new cells
-    # stand under such wires. Every net then gets its guides back and the
-    # router runs its own schedule over the whole die, as a full route.
+    # stand under such wires. Those nets lose their wires and take their
+    # global routes as guides, and the route runs once more. If violations
+    # still remain, every net gets its guides back and the router runs its
+    # own schedule over the whole die, as a full route.
+    if {$attempt == 1} {
+        set names {}
+        set stream [open $drc_report]
+        foreach line [split [read $stream] \n] {
+            if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names [string map {\\ {}} $name]
+                }
+            }
+        }
+        close $stream
+        set block [ord::get_db_block]
+        set unwired 0
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unwired
+            }
+        }
+        puts "Incremental routing: $violations violations left, $unwired of their nets routed again"
+        global_route -start_incremental
+        global_route -end_incremental
+        route_unwired $drc_report 2
+        return
+    }
     puts "Incremental routing: $violations violations left, routing again with every guide"
     global_route -start_incremental
     global_route -end_incremental
