@@ -573,3 +573,9 @@ and for the flow that built them.
   34 minutes).
 - The memories have only typical timing views, so top figures near them
   are estimates (section 9).
+
+The flow after release 1.0 routes and repairs the top in one session and
+routes only what each repair changed. It has not yet built the top end to
+end. A repair pass that adds many cells leaves router violations under the
+wires of nets that it did not change, and then falls back to a full route
+(run top-eco-16).

@@ -70,6 +70,8 @@ route are read with both corners in one session.
    tile-signoff-10       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-11.rst
    top-signoff-11        top, L=3   sign-off  +20.2         0.0        +6.9 FF   0      3,108           top-signoff-11.rst
    top-eco-15            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-15.rst
+   tile-signoff-11       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-16.rst
+   top-eco-16            top, L=3   route     -2.6          n/a        -9.5      0      n/a             top-eco-16.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures

@@ -15,7 +15,10 @@ Release 1.0 is the design, flow and views of commit 95deb38. Both levels
 give SIGNOFF PASS with `--release`, the tile in run tile-signoff-10 and the
 top in run top-signoff-11, and every own check of the same make passed.
 One release bar is not met, because the release databases have not been
-built from an empty folder in one piece (see Not done).
+built from an empty folder in one piece (see Not done). The flow at the
+head of the repository routes and repairs the top in one session, so that
+a build fits in a working day, and has not yet built the top end to end
+(run top-eco-16).
 
 ## Targets and results
 
@@ -115,11 +118,18 @@ Closed: the documents, the RTL (frozen at bdd06fc), the reference model
 and testbench with their bars met, and both levels' layout, views, own
 checks and SIGNOFF PASS with `--release`.
 
-Open: `signoff/pending` is empty.
+Open: `signoff/pending` is empty. The flow after commit 95deb38 has run
+the tile's sign-off (SIGNOFF PASS, run tile-signoff-11) and the top's
+detailed route and first ECO pass, which stopped with 86 router violations
+under the pass's new cells (run top-eco-16, section 3). Its fallback to a
+full route, the rest of the top's ECO, its sign-off and the own checks
+have not been run on it.
 
 Not done: one `make -k signoff` from an empty folder in one piece at the
-release commit, which takes about 9 hours, longer than a run may last
-on this machine. The signed-off databases come from the empty-folder build of run
+release commit, which takes about 9 hours with the flow of release 1.0,
+longer than a run may last on this machine. Seven ECO routes of 38 to 58
+minutes each were most of that time, because each one routed the whole
+die again (run top-eco-16, section 1). The signed-off databases come from the empty-folder build of run
 top-eco-13 and its stamps in run top-eco-14. Run top-eco-15, from an empty
 folder at commit 95deb38, stopped in the top's timing pass after 3 hours
 56 minutes. Its databases equal the signed-off ones up to the top's ECO,
