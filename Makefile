@@ -30,6 +30,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci function mutants early early-tile early-top checks check-tile check-top scan-shift scan-shift-top reset-x \
+        scan-shift-early reset-x-early \
         signoff signoff-tile signoff-tile-start signoff-top own-checks check-final flat-timing view-error ir-sum \
         estimate-error
 
@@ -131,9 +132,9 @@ own-checks: signoff-top
 # ============================================================================
 # Own checks one at a time, and the netlist simulations
 # ============================================================================
-SCAN_SHIFT     = bash scripts/check_scan_shift.sh $(TILE_PLACED) build/owncheck/scan_shift
-SCAN_SHIFT_TOP = bash scripts/check_scan_shift.sh --top $(TOP_ROUTED) build/owncheck/scan_shift_top
-RESET_X        = bash scripts/check_reset_x.sh $(TOP_NETLIST) $(TILE_PLACED) build/owncheck/reset_x
+SCAN_SHIFT     = bash scripts/check_scan_shift.sh $(TILE_FINAL) build/owncheck/scan_shift
+SCAN_SHIFT_TOP = bash scripts/check_scan_shift.sh --top $(TOP_FINAL) build/owncheck/scan_shift_top
+RESET_X        = bash scripts/check_reset_x.sh $(TOP_FINAL) $(TILE_FINAL) build/owncheck/reset_x
 CHECK_FINAL    = bash -c 'openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_FINAL) \
                      --synth $(TILE_RESULTS)/1_synth.odb && \
                      openroad -python -no_splash -exit scripts/check_floorplan_top.py $(TOP_FINAL)'
@@ -144,14 +145,24 @@ CHECK_VIEW     = bash scripts/check_top_view.sh --views $(HANDOFF) --work $(HAND
 IR_SUM         = python3 scripts/check_ir_sum.py --top $(SIGNOFF_OUT)/tva/report.json \
                      --tile $(SIGNOFF_OUT)/tva_tile/report.json
 
-scan-shift: tile-place
+# The shift and reset simulations judge the delivered netlists, read from
+# both levels' final databases.
+scan-shift: tile-final
 	$(SCAN_SHIFT)
 
-scan-shift-top: top-eco
+scan-shift-top: top-final
 	$(SCAN_SHIFT_TOP)
 
-reset-x: tile-place top-synth
+reset-x: top-final tile-final
 	$(RESET_X)
+
+# Early forms for continuous integration, on the placed tile and the
+# synthesized top, which a short run can build
+scan-shift-early: tile-place
+	bash scripts/check_scan_shift.sh $(TILE_PLACED) build/owncheck/scan_shift_early
+
+reset-x-early: tile-place top-synth
+	bash scripts/check_reset_x.sh $(TOP_NETLIST) $(TILE_PLACED) build/owncheck/reset_x_early
 
 # Floorplan, scan and SLVT targets on both final databases
 check-final: top-final tile-final

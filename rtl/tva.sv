@@ -452,6 +452,7 @@ module tva
     // ------------------------------------------------------------------------
     tva_streamer u_streamer (
         .clk                 (clk),
+        .rst_n               (rst_n),
         .rst_port            (rst_port),
         .scan_en             (scan_en),
         .res_valid           (res_valid),

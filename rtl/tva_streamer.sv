@@ -6,6 +6,7 @@ module tva_streamer
     import tva_pkg::*;
 (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        rst_port,
     input  logic        scan_en,
 
@@ -178,8 +179,10 @@ module tva_streamer
     logic        pop;
 
     // res_ready enables the output register directly, so a word is taken
-    // exactly once at each edge with res_valid and res_ready high.
-    assign load = ~res_valid | res_ready;
+    // exactly once at each edge with res_valid and res_ready high. rst_n and
+    // rst_port hold the word at the two edges from E on, before rst_local
+    // clears the queue, since no handshake there is a transfer.
+    assign load = (~res_valid | res_ready) & rst_n & rst_port;
     assign pop  = load & (count != 3'd0);
 
     always_ff @(posedge clk) begin

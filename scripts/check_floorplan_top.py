@@ -167,6 +167,52 @@ if len(rows) == 2:
                    f"{min(gaps):.3f} to {max(gaps):.3f} um (at most {CHANNEL_MAX:g} um, no overlap)")
 
 # -----------------------------------------------------------------------------
+# Segment node registers
+# -----------------------------------------------------------------------------
+# Every functional tile input must come from a register of the tile's own
+# segment node, through buffers and inverters only. Merged node registers
+# show up here as tiles fed from another node.
+node_pattern = re.compile(r"^g_segment\[(\d+)\]\.u_segment\.")
+tile_pattern = re.compile(r"^g_segment\[(\d+)\]\.g_tile\[\d+\]\.u_tile$")
+
+
+def source_register(net):
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        inputs = signal_pins(inst, "INPUT")
+        if is_buffer(inst) and len(inputs) == 1:
+            net = inputs[0].getNet()
+            continue
+        return inst if re.match(r"(DFF|SDF)", inst.getMaster().getName()) else None
+    return None
+
+
+checked, foreign = 0, []
+for inst in tiles:
+    match = tile_pattern.match(plain(inst.getName()))
+    if match is None:
+        foreign.append(f"{plain(inst.getName())} (name)")
+        continue
+    for iterm in signal_pins(inst, "INPUT"):
+        if iterm.getMTerm().getName() == "clk" or iterm.getMTerm().getName().startswith("scan_"):
+            continue
+        checked += 1
+        register = source_register(iterm.getNet())
+        node = node_pattern.match(plain(register.getName())) if register is not None else None
+        if node is None or node.group(1) != match.group(1):
+            source = plain(register.getName()) if register is not None else "no register"
+            foreign.append(f"{pin_name(iterm)} from {source}")
+report(checked > 0 and not foreign, "tile inputs from their own node",
+       f"{checked - len(foreign)} of {checked} functional tile inputs driven by a register of the tile's segment node" +
+       (f", not: {', '.join(foreign[:4])}" + (f" and {len(foreign) - 4} more" if len(foreign) > 4 else "")
+        if foreign else ""))
+
+# -----------------------------------------------------------------------------
 # Memories
 # -----------------------------------------------------------------------------
 memories = [inst for inst in block.getInsts() if inst.getMaster().getName() in MEMORIES]

@@ -3,12 +3,12 @@
 # check_reset_x.sh
 # Four-state reset simulation of the top netlist
 # ============================================================================
-# Run with: scripts/check_reset_x.sh [TOP_NETLIST.v] [TILE.odb | TILE.v] [WORK_FOLDER]
+# Run with: scripts/check_reset_x.sh [TOP.odb | TOP_NETLIST.v] [TILE.odb | TILE.v] [WORK_FOLDER]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-top=$(realpath -m "${1:-$root/build/top/results/asap7/tva/base/1_2_yosys.v}")
-tile=$(realpath -m "${2:-$root/build/top/tile_l3/3_place.odb}")
+top=$(realpath -m "${1:-$root/build/top/results/asap7/tva/base/6_final.odb}")
+tile=$(realpath -m "${2:-$root/build/tile/results/asap7/tva_tile/base/6_final.odb}")
 work=$(realpath -m "${3:-$root/build/owncheck/reset_x}")
 
 fail() {
@@ -32,31 +32,45 @@ memories=("$root"/rtl/macro_models/*.sv)
 
 mkdir -p "$work"
 cd "$work" || fail "cannot enter $work"
-rm -f top.v tile.v placed.odb cells.v reset.vvp ./*.log
+rm -f top.v tile.v top.odb tile.odb cells.v reset.vvp ./*.log
 
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-cp "$top" top.v
-case "$tile" in
-    *.odb)
-        command -v openroad > /dev/null || fail "openroad is not installed"
-        cp "$tile" placed.odb
-        cat > write_netlist.tcl <<'EOF'
-read_db placed.odb
-write_verilog tile.v
+# A database gives the netlist that it holds. An instance named like a net
+# (the top's clock trunk buffer) is renamed, since Verilog forbids it.
+netlist() {
+    local input=$1 name=$2
+    case "$input" in
+        *.odb)
+            command -v openroad > /dev/null || fail "openroad is not installed"
+            cp "$input" $name.odb
+            cat > write_$name.tcl <<EOF
+read_db $name.odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+    if {[\$block findNet [\$inst getName]] ne "NULL"} {
+        \$inst rename [\$inst getName]_cell
+    }
+}
+write_verilog $name.v
 EOF
-        openroad -no_splash -exit write_netlist.tcl > write_netlist.log 2>&1 \
-            || fail "openroad could not write the tile netlist (see $work/write_netlist.log)"
-        ;;
-    *.v)
-        cp "$tile" tile.v
-        ;;
-    *)
-        fail "tile input must be a placed .odb or a Verilog netlist"
-        ;;
-esac
-[ -s tile.v ] || fail "empty tile netlist"
+            openroad -no_splash -exit write_$name.tcl > write_$name.log 2>&1 \
+                || fail "openroad could not write the $name netlist (see $work/write_$name.log)"
+            ;;
+        *.v)
+            cp "$input" $name.v
+            ;;
+        *)
+            fail "$name input must be an .odb or a Verilog netlist"
+            ;;
+    esac
+    [ -s $name.v ] || fail "empty $name netlist"
+}
+
+netlist "$top" top
+netlist "$tile" tile
+grep -Eq '^module tva( |\()' top.v || fail "the top netlist has no module tva"
 grep -q '^module tva_tile' tile.v || fail "the tile netlist has no module tva_tile"
 
 python3 "$root/scripts/gate_sim_cells.py" cells.v top.v tile.v --models "$models" || fail "cell models"

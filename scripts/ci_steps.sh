@@ -11,7 +11,7 @@ failed=0
 missed=()
 
 # Each step runs to its end, so that one failure does not hide the next.
-for step in function tile-place early-tile check-tile scan-shift top-synth reset-x early-top; do
+for step in function tile-place early-tile check-tile scan-shift-early top-synth reset-x-early early-top; do
     echo "=== $step"
     start=$SECONDS
     if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
