@@ -173,11 +173,14 @@ variation.
 The track budget assumes the merge block beside the west edge, and the
 result budget a distant decision block. Every input is registered at the
 edge of the block, except ``res_ready``, which enables the result output
-register directly so that a word is never sent twice. The path from
-``res_ready`` to that enable therefore has 941 - 515 - 28 = 398 ps inside
-the block. Every output comes from a register. In ``func`` the sign-off
-holds ``scan_en`` low, and its changes are timed over five functional
-periods as the interface description gives (section 1.1).
+register directly so that a word is never sent twice. ``rst_n`` feeds a
+port register and also gates that enable, so that a handshake under reset
+moves no word. The path from ``res_ready`` to the enable therefore has
+941 - 515 - 28 = 398 ps inside the block, and the path from ``rst_n``, with
+the 425 ps of the reset and scan inputs, 941 - 425 - 28 = 488 ps. Both
+paths are timed. Every output comes from a register. In ``func`` the
+sign-off holds ``scan_en`` low, and its changes are timed over five
+functional periods as the interface description gives (section 1.1).
 
 The timing of both levels at sign-off is given below. The top's sign-off
 reads the tiles through their Liberty views, and the flat run reads both
@@ -275,10 +278,10 @@ they are written. ``res_type`` and ``res_last`` are 0 after reset, and
 
 The first access after reset is a word on the track stream. It can be
 offered at any time and is taken at the first edge at which ``trk_valid``,
-``trk_ready`` and ``rst_n`` are all high, R + 7 at the earliest. An event
-runs with the default configuration unless it carries configuration words
-of its own (interface description, section 2.3). The result stream
-restarts with event number 0.
+``trk_ready`` and ``rst_n`` are all high, R + 7 at the earliest. After
+reset, events run with the default configuration until configuration words
+change it (interface description, section 2.3). The result stream restarts
+with event number 0.
 
 7 Scan test
 ===========

@@ -31,11 +31,15 @@ edge of ``clk`` at which valid and ready are both high and ``rst_n`` is high.
    ``scan_out``        144    out   scan chain outputs
    ==================  =====  ====  =================================================
 
-Every input is registered before it reaches logic, except ``res_ready``,
-which enables the result output register directly so that a word is never
-sent twice. Every output comes from a register. The track input has a
-two-entry skid buffer, so that ``trk_ready`` is a registered output and a
-word offered while ``trk_ready`` is high is never lost.
+Every input is registered before it reaches logic, except ``res_ready``
+and ``rst_n``. Both enable the result output register directly, so that a
+word is never sent twice and a handshake under reset moves no word.
+``rst_n`` also feeds a port register, from which the rest of the block is
+reset. Every output comes from a register. The track input has a two-entry
+skid buffer, so that ``trk_ready`` is a registered output and a word
+offered while ``trk_ready`` is high is never lost. It takes at most two
+words in any three cycles. A word that has not been taken may be withdrawn
+or changed.
 
 1.1 Scan test
 -------------
@@ -167,8 +171,9 @@ The loader accepts the first word of an event only when a track buffer is
 free and the seed memory has been copied out to the tiles. A loaded event
 waits until the previous one has finished its assignment pass. So at most
 two events are held, one running and one loaded, and ``trk_ready`` is low
-while a third waits. A configuration word between two events belongs to
-the later one.
+while a third waits. Up to two words of a waiting event are taken into the
+skid buffer before ``trk_ready`` falls. A configuration word between two
+events belongs to the later one.
 
 3 Result stream
 ===============
@@ -191,8 +196,10 @@ word with ``res_last`` high. ``res_last`` is low on every other word.
    2             trailer
    ============  ==================
 
-``res_valid`` stays high and the word stays unchanged until it is taken. Reset clears ``res_type`` and ``res_last`` to 0.
-``res_data`` is undefined until the first word after power-up.
+``res_valid`` stays high and the word stays unchanged until it is taken,
+or under reset until edge E + 2 (section 4). Reset clears ``res_type`` and
+``res_last`` to 0. ``res_data`` is undefined until the first word after
+power-up.
 
 3.2 Track result
 ----------------
@@ -270,15 +277,18 @@ fixed.
    one, sequencer reads the        of its previous event has read the last track.
    other
    Result and vertex memories:     The assignment pass of event N+1 starts only after
-   streamer sends event N,         the streamer has sent event N's trailer.
-   sequencer writes event N+1
+   streamer sends event N,         the streamer has read event N out of the result
+   sequencer writes event N+1      and vertex memories and put its trailer into its
+                                   output queue.
    Staged configuration against    A loaded event keeps the copy made at its last
    a loaded event                  word. Writes after that act from the next event.
    Two configuration writes to     The later word wins.
    one register in one event
    Reset against a handshake       A handshake at an edge at which ``rst_n`` is low
-                                   is no transfer. The specification's section 8
-                                   gives the cycle counts.
+                                   is no transfer. The result word on ``res_type``,
+                                   ``res_last`` and ``res_data`` stays unchanged at
+                                   the first two such edges, E and E + 1. The
+                                   specification's section 8 gives the cycle counts.
    ==============================  ==================================================
 
 5 Tile ports
@@ -317,12 +327,13 @@ section 6 of the specification.
    ``ret_valid``         1      out   partial result of a track valid
    ``ret_sum``           11     out   sum of the tile's weights
    ``ret_chi2``          12     out   smallest chi-square in the tile
-   ``ret_slot``          3      out   local slot with the smallest chi-square
+   ``ret_slot``          3      out   local slot with the smallest chi-square, 0 when
+                                      ``ret_none`` is high
    ``ret_none``          1      out   no slot of the tile is enabled
    ``ret_weight``        8      out   weight of that slot
    ``ret_rd_valid``      1      out   readout data valid
    ``ret_rd``            32     out   readout beat, 0 when not valid
-   ``ret_busy``          1      out   a track or a division is in progress
+   ``ret_busy``          1      out   an annealing track or a division is in progress
    ``scan_en``           1      in    scan shift enable
    ``scan_in``           8      in    scan chain inputs
    ``scan_out``          8      out   scan chain outputs
@@ -348,6 +359,6 @@ high.
    ======  =========  ========================================================
 
 A readout beat 0 holds z in bits 15:0 and t in bits 31:16. Beat 1 holds wsum
-in bits 15:0, the local slot in bits 18:16 and the enabled flag in bit 31.
-The hub replaces the local slot by the global one when it writes the vertex
-memory.
+in bits 15:0, the local slot in bits 18:16, 0 in bits 30:19 and the enabled
+flag in bit 31. The hub replaces the local slot by the global one when it
+writes the vertex memory.

@@ -232,11 +232,12 @@ no valid bit of the hub and segment nodes is set, and no tile reports
 ``ret_busy`` and the sequencer.
 
 The seed load of an event starts only when the previous event's assignment
-pass has ended. The assignment pass starts only when the streamer has sent
-every result and vertex record of the previous event, and it is held open
-until the readout of all 96 slots (192 beats) has been written to the
-vertex memory. An event with few tracks therefore still takes at least 256
-cycles in its assignment pass.
+pass has ended. The assignment pass starts only when the streamer has read
+the previous event out of the result and vertex memories and put its
+trailer into its output queue, and it is held open until the readout of all
+96 slots (192 beats) has been written to the vertex memory. An event with
+few tracks therefore still takes 210 cycles in its assignment pass (192
+beats and the drain).
 
 With back-to-back 512-track events and results taken at once, the interval
 between the trailers of consecutive events is the sum of the phases plus a
@@ -310,10 +311,12 @@ the ports is fixed, because the top's registers are counted against it.
 * A readout request in cycle c gives ``ret_rd_valid`` and the data in
   cycle c + 3. ``ret_rd`` is 0 in every other cycle.
 * ``ret_busy`` is high from cycle c + 2 after an annealing track or an
-  update command in cycle c, until cycle c + 19 for a track and c + 66 for
-  an update (64 division cycles and the last write).
-* CLEAR, START and SEED act at the edge that ends cycle c + 1. CLEAR,
-  START and UPDATE are sent only while every tile's ``ret_busy`` is low.
+  update command in cycle c, through cycle c + 19 for a track and c + 66
+  for an update (64 division cycles and the last write).
+* CLEAR, START and SEED act at the edge that ends cycle c + 1. A track
+  word sent in cycle c + 1 or later sees the new state.
+* CLEAR, SEED, START, UPDATE and readout requests are sent only while
+  every tile's ``ret_busy`` is low.
 
 7 Memories
 ==========
@@ -340,10 +343,10 @@ last track. The seed memory belongs to the loader until the event is
 loaded, then to the sequencer until the seed load has read the last seed,
 and the loader accepts the next event's first word only after that. The
 result and vertex memories belong to the sequencer during an assignment
-pass and to the streamer until it has sent the trailer. A read returns the
-word on the edge after the address, and a write in the same cycle as a read
-of another port never occurs, because ownership is exclusive. In
-``shift`` mode every chip enable is held off.
+pass and to the streamer until it has put the trailer into its output
+queue. A read returns the word on the edge after the address, and a write
+in the same cycle as a read of another port never occurs, because ownership
+is exclusive. In ``shift`` mode every chip enable is held off.
 
 8 Reset
 =======
@@ -358,9 +361,10 @@ four cycles. Let E be the first edge at which ``rst_n`` is sampled low.
   while ``rst_n`` is still low, and stay low until every stage of both
   levels has left reset.
 * Reset clears both track buffers' state, the staged configuration to its
-  defaults, the event counter, the sequencer, the tiles' slots and the
-  result stream. Memory contents are not cleared and are never read before
-  they are written.
+  defaults, the event counter, the sequencer, the tiles' slots (disabled,
+  with their vertex and sums kept until CLEAR) and the result stream.
+  Memory contents are not cleared and are never read before they are
+  written.
 
 Let R be the first edge at which ``rst_n`` is sampled high again. The
 band's stages and the tiles leave reset at edge R + 2, since the tiles'

@@ -40,8 +40,11 @@ review findings are given in the design review record.
    * - ``test=reset``
      - Resets of four cycles in mid-traffic on the track stream, on the
        result stream and in an annealing pass, each followed by an access in
-       the first cycle after ready or valid rises. Reset counts of section 8
-       of the specification.
+       the first cycle after ready or valid rises. A fourth reset starts at
+       an edge at which the result of track index 20 is offered and
+       ``res_ready`` is high, and the word must stay unchanged while
+       ``res_valid`` is still high. Reset counts of section 8 of the
+       specification.
      - R2
    * - ``test=config``
      - Configuration words between and inside events, two writes to one

@@ -124,6 +124,7 @@ module tva_tb;
     bit    first_word_after_reset;
     bit    first_result_after_reset;
     int    stall_count;
+    int    reset_result_index;
 
     // Reset bookkeeping
     int    resets_seen;
@@ -132,6 +133,7 @@ module tva_tb;
     int    reset_high_edge;
     bit    ready_pending;
     int    ready_rise_edges[$];
+    int    reset_holds;
 
     // Previous edge, for the hold check
     bit    previous_rst_n;
@@ -189,6 +191,11 @@ module tva_tb;
         word_t junk;
 
         // Reset
+        if (reset_result_index >= 0 && res_valid && res_type == RES_TRACK
+            && res_data[40:32] == reset_result_index) begin
+            reset_request      = 4;
+            reset_result_index = -1;
+        end
         if (reset_request > 0) begin
             rst_n = 1'b0;
             reset_request--;
@@ -303,6 +310,15 @@ module tva_tb;
         if (previous_rst_n && previous_valid && !previous_taken && (!res_valid || got != previous_word))
             fail($sformatf("result word changed before it was taken: %s, then valid %0d %s",
                            describe(previous_word), res_valid, describe(got)));
+
+        // A handshake with rst_n low is no transfer. A word still valid
+        // after such an edge must therefore be unchanged.
+        if (!previous_rst_n && previous_valid && res_valid) begin
+            reset_holds++;
+            if (got != previous_word)
+                fail($sformatf("result word changed at edge E+%0d of a reset with res_valid high: %s, then %s",
+                               cycle - 1 - reset_low_edge, describe(previous_word), describe(got)));
+        end
 
         if (taken) begin
             if (model.expected.size() == 0) begin
@@ -504,6 +520,18 @@ module tva_tb;
             @(posedge clk);
     endtask
 
+    // Reset of the minimum length whose edge E samples the result of the
+    // given track index
+    task automatic reset_at_result(int index);
+        int seen;
+        while (in_reset || reset_request > 0 || ready_pending)
+            @(posedge clk);
+        seen = resets_seen;
+        reset_result_index = index;
+        while (resets_seen == seen)
+            @(posedge clk);
+    endtask
+
     // ------------------------------------------------------------------------
     // Run: workload
     // ------------------------------------------------------------------------
@@ -593,6 +621,7 @@ module tva_tb;
     // ------------------------------------------------------------------------
     task automatic run_reset();
         int closed;
+        int holds;
         max_cycles = 30000;
         gap_percent   = 10;
         ready_percent = 60;
@@ -661,8 +690,22 @@ module tva_tb;
         send_event();
         wait_idle();
 
-        if (resets_seen != 3)
-            fail($sformatf("%0d resets seen instead of 3", resets_seen));
+        // Reset with a result offered and res_ready high at edge E
+        gap_percent   = 0;
+        ready_percent = 100;
+        holds         = reset_holds;
+        add_physics(30, 3, SEEDS_FIRST);
+        send_event();
+        reset_at_result(20);
+        $display("reset at track result 20 at cycle %0d", reset_low_edge);
+        add_physics(30, 3, SEEDS_FIRST);
+        send_event();
+        wait_idle();
+        if (reset_holds == holds)
+            fail("res_valid low at edge E+1 of the reset at track result 20, so the held word went unchecked");
+
+        if (resets_seen != 4)
+            fail($sformatf("%0d resets seen instead of 4", resets_seen));
         foreach (ready_rise_edges[i])
             $display("reset %0d: trk_ready high at edge R+%0d", i, ready_rise_edges[i]);
     endtask
@@ -1110,12 +1153,14 @@ module tva_tb;
         ready_pending   = 1'b0;
         offering        = 1'b0;
         stall_count     = 0;
+        reset_holds     = 0;
         previous_rst_n  = 1'b0;
         previous_valid  = 1'b0;
         previous_taken  = 1'b0;
         previous_word   = '0;
         first_word_after_reset   = 1'b0;
         first_result_after_reset = 1'b0;
+        reset_result_index       = -1;
 
         max_cycles    = 30000;
         stall_limit   = 12000;
