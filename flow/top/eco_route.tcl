@@ -74,12 +74,13 @@ if {[info commands ::eco_unlocked_detailed_placement] eq ""} {
 # turns to the violations, 9 to 13 minutes a sweep on the top. It is
 # therefore stepped: one sweep that routes the nets without wires, then the
 # schedule's repair steps, which work where violations are, until none is
-# left. The steps' arguments are those of the router's own schedule (route
-# shape cost 8, marker cost 32). This needs the router's state from an
-# earlier call in the same session: a router that reads a routed database
-# afresh finds 263 violations on nets that nothing changed (small notches
-# and end-of-line spacing within one net, on the release database of run
-# top-eco-14), and the repair steps then sweep the die for them.
+# left or four steps in a row bring no fewer. The steps' arguments are
+# those of the router's own schedule (route shape cost 8, marker cost 32).
+# A pass that changed no net routes nothing. This needs the router's state
+# from an earlier call in the same session: a router that reads a routed
+# database afresh finds 263 violations on nets that nothing changed (small
+# notches and end-of-line spacing within one net, on the release database
+# of run top-eco-14), and the repair steps then sweep the die for them.
 proc route_unwired {drc_report {attempt 1}} {
     set kept 0
     set unwired 0
@@ -95,6 +96,7 @@ proc route_unwired {drc_report {attempt 1}} {
         incr kept
     }
     puts "Incremental routing: $unwired nets to route, $kept keep their wires"
+    if {$unwired == 0} return
 
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
@@ -179,7 +181,7 @@ proc route_unwired {drc_report {attempt 1}} {
     foreach arguments $steps {
         set violations [detailed_route_num_drvs]
         puts "Incremental routing: $violations violations after step $step"
-        if {$violations == 0 || $since_best >= 8} break
+        if {$violations == 0 || $since_best >= 4} break
         incr step
         lassign $arguments size offset maze route_cost marker_cost fixed_cost decay mode
         drt::step_dr $size $offset $maze $route_cost $marker_cost $fixed_cost $decay $mode 0
