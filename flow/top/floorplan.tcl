@@ -227,11 +227,13 @@ proc bus {name width} {
     return $bits
 }
 
-# Track and result streams across the band ends, reset and scan enable with
-# the tracks
+# Track and result streams across the band ends, scan enable with the
+# tracks. rst_n enters beside res_ready, because it gates the result output
+# register in the same cycle: from the west edge that path crossed the die
+# and missed by 216 ps after the clock tree.
 set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
-set west_pins [concat scan_en rst_n trk_valid trk_ready trk_last [bus trk_type 2] [bus trk_data 64]]
-set east_pins [concat res_valid res_ready res_last [bus res_type 2] [bus res_data 64]]
+set west_pins [concat scan_en trk_valid trk_ready trk_last [bus trk_type 2] [bus trk_data 64]]
+set east_pins [concat rst_n res_valid res_ready res_last [bus res_type 2] [bus res_data 64]]
 place_side $west_pins M4 west $band_middle 0.48
 place_side $east_pins M4 east $band_middle 0.48
 

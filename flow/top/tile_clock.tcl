@@ -130,8 +130,8 @@ puts "Register tree roots on clk_trunk: [llength $register_roots]"
 # -----------------------------------------------------------------------------
 # Port registers: mirror-image leaves
 # -----------------------------------------------------------------------------
-# The plan puts the port registers at the two ends of the band (trk_* and
-# rst_n in the west, res_* in the east) on mirror-image leaves, so that
+# The plan puts the port registers at the two ends of the band (trk_* in
+# the west, res_* and rst_n in the east) on mirror-image leaves, so that
 # both ends see the same clock however the register tree between them is
 # routed:
 #
