@@ -54,13 +54,14 @@ The pins on the west and east edges are listed below, from south to north.
    Edge    Layer  Pins                                            y (um)
    ======  =====  ==============================================  ====================
    west    M4     ``clk``                                         2.172
-   west    M4     ``scan_en``, ``rst_n``, ``trk_valid``,          108.492 to 110.412
-                  ``trk_ready``, ``trk_last``
-   west    M4     ``trk_type[0]`` to ``trk_type[1]``              110.892 to 111.372
-   west    M4     ``trk_data[0]`` to ``trk_data[63]``             111.852 to 142.092
-   east    M4     ``res_valid``, ``res_ready``, ``res_last``      108.972 to 109.932
-   east    M4     ``res_type[0]`` to ``res_type[1]``              110.412 to 110.892
-   east    M4     ``res_data[0]`` to ``res_data[63]``             111.372 to 141.612
+   west    M4     ``scan_en``, ``trk_valid``, ``trk_ready``,      108.732 to 110.172
+                  ``trk_last``
+   west    M4     ``trk_type[0]`` to ``trk_type[1]``              110.652 to 111.132
+   west    M4     ``trk_data[0]`` to ``trk_data[63]``             111.612 to 141.852
+   east    M4     ``rst_n``, ``res_valid``, ``res_ready``,        108.732 to 110.172
+                  ``res_last``
+   east    M4     ``res_type[0]`` to ``res_type[1]``              110.652 to 111.132
+   east    M4     ``res_data[0]`` to ``res_data[63]``             111.612 to 141.852
    ======  =====  ==============================================  ====================
 
 The scan pins lie on M7 over the eight tile columns, on the north edge for

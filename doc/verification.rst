@@ -303,9 +303,10 @@ the sum is 0.74% on VDD and 0.62% on VSS.
 The wrap of the event number at 4,096 is not reached by any run, because
 such a run would exceed the time budget. The scan shift mode is not
 simulated by this testbench. The scan chains of both levels are flushed on
-their netlists by ``scripts/check_scan_shift.sh`` instead (tile: 8 chains,
-top: 16 chains), with the tile chains of the top not traced through the
-tiles. The check raises ``scan_en`` before the shift and lowers it after,
+the netlists of their final databases (``6_final.odb``, the netlists that
+are handed off) by ``scripts/check_scan_shift.sh`` instead (tile: 8
+chains, top: 16 chains), with the tile chains of the top not traced
+through the tiles. The check raises ``scan_en`` before the shift and lowers it after,
 and asserts that every change meets the timing of section 1.1 of the
 interface description, which is what the flow's multicycle on ``scan_en``
 relies on. A run in which no change is checked fails. The runs of the check
@@ -326,3 +327,12 @@ are listed below.
        ``scan_en`` has rising edges 941 ps apart around it and comes 291 ps
        before the next one. The run must end with ``FAIL scan_en`` lines and
        ``SCAN FAIL``.
+
+The testbench runs on the RTL only. The four-state reset check
+(``scripts/check_reset_x.sh``, ``make reset-x``) simulates the final
+netlists of both levels together, the top's with sixteen copies of the
+tile's, from a start in which every register is unknown. After a reset
+of eight cycles, ``trk_ready``, ``res_valid``, ``res_type`` and
+``res_last`` must be known in each of 50 idle cycles. Continuous integration runs early forms
+of both checks (``make scan-shift-early`` and ``make reset-x-early``) on
+the placed tile and the synthesized top, which a short run can build.

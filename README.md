@@ -85,13 +85,16 @@ where they are missing and stops on any other missing tool.
 
 `make ci`, which `.ci/run` calls, runs the testbench, coverage and mutant
 analysis under `signoff`, the tile through placement, the early constraint
-checks, the floorplan and scan checks, the tile's scan shift and the
-four-state reset check.
+checks, the floorplan and scan checks, and the early forms of the scan
+shift (on the placed tile) and of the four-state reset check (on the
+synthesized top with the placed tile).
 
 `make -k signoff` builds both levels from the RTL to GDS with their
 hand-off views (`make handoff`), runs `signoff` on each level and then the
-own checks across both levels: scan shift, reset-X, floorplan, scan, SLVT,
-flat timing, `make view-error`, `make check-view` and the IR sum. The
+own checks across both levels: scan shift and reset-X on the netlists of
+both levels' final databases (`6_final.odb`, as handed off), floorplan,
+scan, SLVT, flat timing, `make view-error`, `make check-view` and the IR
+sum. The
 tile's sign-off starts in the background once its views exist, with
 `SIGNOFF_TILE_JOBS` threads beside the top's `TOP_LATE_CORES`, the shift
 simulations and the reset check run beside the top's sign-off, and the
