@@ -72,6 +72,12 @@ route are read with both corners in one session.
    top-eco-15            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-15.rst
    tile-signoff-11       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-16.rst
    top-eco-16            top, L=3   route     -2.6          n/a        -9.5      0      n/a             top-eco-16.rst
+   top-eco-17            top, L=3   cts       +7.0          0.0        +14.8 FF  n/a    n/a             top-eco-17.rst
+   top-eco-17            top, L=3   grt       -20.2         n/a        +12.4     0      n/a             top-eco-17.rst
+   top-eco-17            top, L=3   route     -14.3         n/a        -13.4     0      n/a             top-eco-17.rst
+   tile-signoff-12       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-17.rst
+   top-eco-18            top, L=3   grt       -38.3         n/a        +12.9     0      n/a             top-eco-17.rst
+   top-eco-18            top, L=3   grt       -43.4         n/a        +12.4     0      n/a             top-eco-17.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -148,3 +154,14 @@ this change is given below, over the 854 port checks.
 
 With the views of run top-signoff-11, every check reads within 0.1 ps of
 flat timing at SS and FF.
+
+After release 1.0, three faults changed the RTL, the top's synthesis and
+the make: the held result word at reset edges, the merged segment node
+registers, and the shift and reset-X checks on intermediate databases.
+Run top-eco-17 built the new netlist from an empty folder at commit
+826c33f and went on from the top's floorplan at commit c488060, with
+``rst_n`` moved to the east edge. Its tile stages
+repeated release 1.0's figure for figure (run tile-signoff-12). The top
+was stopped in its ECO stage, and run top-eco-18 tried the structure
+pass's changes at global route without success (run top-eco-17, sections
+3 and 4).

@@ -202,8 +202,7 @@ proc route_unwired {drc_report {attempt 1}} {
     # violations on M1 and M2 where the structure pass's 1,488 new cells
     # stand under such wires. Those nets lose their wires and take their
     # global routes as guides, and the route runs once more. If violations
-    # still remain, every net gets its guides back and the router runs its
-    # own schedule over the whole die, as a full route.
+    # still remain, the die is routed again from every net's guides.
     if {$attempt == 1} {
         set names {}
         set stream [open $drc_report]
@@ -232,9 +231,19 @@ proc route_unwired {drc_report {attempt 1}} {
         route_unwired $drc_report 2
         return
     }
-    puts "Incremental routing: $violations violations left, routing again with every guide"
+    # A full route that keeps the wires did not converge in run top-eco-17
+    # (62 violations, then 78 to 129 over five iterations), so every signal
+    # net loses its wires and the die is routed again from its guides, as
+    # the first detailed route did.
+    puts "Incremental routing: $violations violations left, routing the die again from every guide"
     global_route -start_incremental
     global_route -end_incremental
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {

@@ -14,11 +14,14 @@ streamer in a central band between two rows of eight hardened tiles,
 Release 1.0 is the design, flow and views of commit 95deb38. Both levels
 give SIGNOFF PASS with `--release`, the tile in run tile-signoff-10 and the
 top in run top-signoff-11, and every own check of the same make passed.
-One release bar is not met, because the release databases have not been
-built from an empty folder in one piece (see Not done). The flow at the
-head of the repository routes and repairs the top in one session, so that
-a build fits in a working day, and has not yet built the top end to end
-(run top-eco-16).
+Three faults have been found in it since. A result word held on the port
+advanced at the first two edges of a reset, synthesis merged the four
+segment nodes' forward, normalizer and tile reset registers into one set
+that fed all sixteen tiles, and the sign-off make ran the scan shift and
+reset-X checks on intermediate databases. The head of the repository
+fixes all three and moves `rst_n` to the east edge. Its new top has been
+built to detailed routing and has not been signed off (run top-eco-17,
+see Closed and open).
 
 ## Targets and results
 
@@ -28,7 +31,11 @@ tile-signoff-10 and top-signoff-11 were made with the release bars at
 commit 95deb38, on the tile of run top-eco-13 and the top of run
 top-eco-14; the flat figures and the view check come from the own checks
 of the same make. The figures equal those of runs tile-signoff-9 and
-top-signoff-10 on the same databases.
+top-signoff-10 on the same databases. The layout figures are therefore
+those of release 1.0's netlist. At the head, the event time, bench runs,
+top mutants and coverage are the same in a `signoff run --only
+lock,design,bench,coverage,mutants` on the new RTL, and the tile's figures
+in run tile-signoff-12, whose tile is unchanged.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -117,26 +124,30 @@ read again within the record's bounds.
 
 ## Closed and open
 
-Closed: the documents, the RTL (frozen at bdd06fc), the reference model
-and testbench with their bars met, and both levels' layout, views, own
-checks and SIGNOFF PASS with `--release`.
+Closed: the documents, the reference model and testbench with their bars
+met, the RTL at the head with its three fixes (bench, coverage and mutants
+as in the table), the tile's layout, views and SIGNOFF PASS (run
+tile-signoff-12, unchanged from release 1.0), and release 1.0 at commit
+95deb38 with both levels' SIGNOFF PASS.
 
-Open: `signoff/pending` is empty. The flow after commit 95deb38 has run
-the tile's sign-off (SIGNOFF PASS, run tile-signoff-11) and the top's
-detailed route and first ECO pass, which stopped with 86 router violations
-under the pass's new cells (run top-eco-16, section 3). Its fallback to a
-full route, the rest of the top's ECO, its sign-off and the own checks
-have not been run on it.
+Open: the head's top is not signed off. Run top-eco-17 built it from an
+empty folder through detailed routing (30.1 minutes, no violation), and
+its ECO stage was stopped after the structure pass's 1,776 tile input
+buffers left 46 to 62 router violations that neither the incremental
+steps nor a full route keeping the wires removed (run top-eco-17,
+section 3). Buffering those tile inputs at global route instead made
+setup at global route worse, -43.4 ps against -20.2 ps (run top-eco-18, in
+the same record), so it is not in the flow. The flow at the head keeps one
+change, untried: its last fallback routes the die again from every net's
+guides after taking off all signal wires. So the top's
+setup, hold, flat timing, skew, clock slew and IR figures, its hand-off
+views, the reset-X check and the top's scan shift on final databases are
+not yet measured on the head's netlist, and `views/` holds release 1.0's
+views, with `rst_n` on the west edge. `signoff/pending` is empty.
 
-Not done: one `make -k signoff` from an empty folder in one piece at the
-release commit, which takes about 9 hours with the flow of release 1.0,
-longer than a run may last on this machine. Seven ECO routes of 38 to 58
-minutes each were most of that time, because each one routed the whole
-die again (run top-eco-16, section 1). The signed-off databases come from the empty-folder build of run
-top-eco-13 and its stamps in run top-eco-14. Run top-eco-15, from an empty
-folder at commit 95deb38, stopped in the top's timing pass after 3 hours
-56 minutes. Its databases equal the signed-off ones up to the top's ECO,
-and its stamps are kept for a later make to go on from.
+Not done: one `make -k signoff` from an empty folder in one piece. The
+signed-off databases of release 1.0 come from the empty-folder build of
+run top-eco-13 and its stamps in run top-eco-14.
 
 The limitations are listed in the integration notes, section Known
 limitations, and the build history in the run records, section History.
