@@ -62,18 +62,18 @@ below 595 ps. An earlier change could be taken by registers at the
 launching edge. A change at the falling edge comes only 2500 ps before the
 next edge and is not covered by the setup check.
 
-The chains traced on the placed tile and the routed top are given below.
-Their lengths are set when the chains are stitched at placement and can
-change with the layout. Chain c of tile i is on bit 16 + 8 i + c of the
-top's scan ports.
+The chains traced on the tile's final database and on the routed top are
+given below. Their lengths are set when the chains are stitched at
+placement and can change with the layout. Chain c of tile i is on bit
+16 + 8 i + c of the top's scan ports.
 
 .. table:: Scan chains
 
    ========  ====================  ======  ==========================  ========
    Level     Port bits             Chains  Flip-flops per chain        Inverted
    ========  ====================  ======  ==========================  ========
-   ``tva``   0 to 15               16      192, except 185 in chain 7  chain 7
-                                           and 184 in chain 15
+   ``tva``   0 to 15               16      214, except 209 in chain 7  chain 7
+                                           and 208 in chain 15
    tile i    16 + 8 i to 23 + 8 i  8       248, except 247 in chain 7  chain 7
    ========  ====================  ======  ==========================  ========
 

@@ -140,3 +140,11 @@ the new netlist after routing. The tile's sign-off of the same make gave
 SIGNOFF PASS with ``--release`` (run tile-signoff-12, +1.0 ps setup at SS,
 +5.7 ps hold at FF), and the tile's scan shift on its final database
 passed (8 chains, 247 and 248 flip-flops, chain 7 inverted).
+
+The shift and reset-X scripts were also run by hand on the routed top of
+the ECO session (``5_2_route.odb``, before the structure pass), to try
+their database inputs. The top's scan shift passed on its 16 chains (214
+flip-flops, 209 in chain 7, which is inverted, and 208 in chain 15), and
+the four-state reset check, with the tile's final database, gave
+``RESET PASS`` with all four control outputs known from reset cycle 2.
+Neither is a result for the final top, which does not exist yet.
