@@ -12,16 +12,16 @@ streamer in a central band between two rows of eight hardened tiles,
 ![Final top of run top-eco-14](runs/top-eco.png)
 
 Release 1.0 is the design, flow and views of commit 95deb38. Both levels
-give SIGNOFF PASS with `--release`, the tile in run tile-signoff-10 and the
-top in run top-signoff-11, and every own check of the same make passed.
-Three faults have been found in it since. A result word held on the port
-advanced at the first two edges of a reset, synthesis merged the four
-segment nodes' forward, normalizer and tile reset registers into one set
-that fed all sixteen tiles, and the sign-off make ran the scan shift and
-reset-X checks on intermediate databases. The head of the repository
-fixes all three and moves `rst_n` to the east edge. Its new top has been
-built to detailed routing and has not been signed off (run top-eco-17,
-see Closed and open).
+give SIGNOFF PASS with `--release`, the tile in run tile-signoff-10 and
+the top in run top-signoff-11, and every own check of the same make
+passed. Three faults have been found in it since. A result word held on
+the port advanced at the first two edges of a reset, synthesis merged the
+four segment nodes' forward, normalizer and tile reset registers, so that
+most tiles were fed from another node, and the sign-off make ran the scan
+shift and reset-X checks on intermediate databases. The head of the
+repository fixes all three and moves `rst_n` to the east edge. Its new top
+has been built to detailed routing and has not been signed off (run
+top-eco-17, see Closed and open).
 
 ## Targets and results
 
