@@ -248,10 +248,13 @@ arrival fail the item. It was first run on the routed top of run
 top-signoff-2, whose tree builder's tree the top's report put at 321.8 to
 370.0 ps at SS, and it failed there with 321.5 to 369.9 ps.
 
-The tile's views carry no slew limit at the tile's pins, and their checks
-are scalar, written with no slew at the pins. Neither the top's repair nor
-its sign-off slew check therefore sees the edge that a top net hands to a
-tile, and only the flat run holds the tile's input cells to their limit.
+The tile's timing views have scalar checks, written with no slew at the
+pins. The views that the top's flow and sign-off read give each tile input
+but ``clk`` a slew limit of 110 ps, so that the flow buffers the top nets
+into tiles and sign-off's slew check covers those pins; the hand-off views
+carry no such limit. The 110 ps bounds the edge, not its effect on the
+tile's input cells, so the flat run still holds those cells to their own
+limits.
 Drivers that the annotation report lists without parasitics count only
 where their net reaches a load: the tree builder's dummy loads
 (``clkload*``) drive nothing. A line of either report that the script

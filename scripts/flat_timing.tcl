@@ -114,9 +114,10 @@ verdict hold/$tag  [expr {$hold_slack >= 0}]  [format "worst %.1f ps, TNS %.1f p
 # -----------------------------------------------------------------------------
 # Slew over both levels
 # -----------------------------------------------------------------------------
-# The tile's views carry no slew limit at the tile's pins, so the top's
-# timing never sees the slew that a top net hands to the tile's input cells.
-# Here every cell pin of both levels is held to its Liberty limit.
+# The top's timing sees a tile's input pin, with the 110 ps limit of the
+# top's copy of the tile views, but not the slew that the pin hands to the
+# tile's input cells. Here every cell pin of both levels is held to its
+# Liberty limit.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_text [sta::redirect_string_end]

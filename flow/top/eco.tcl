@@ -209,15 +209,16 @@ puts "Clock leaves cut: [dict size $long_leaves], leaf buffer copies: $clones"
 # -----------------------------------------------------------------------------
 # Tile inputs
 # -----------------------------------------------------------------------------
-# The tile's timing view has scalar checks, written with no input slew, and
-# its pins carry no slew limit, so neither the flow's repair nor the
-# sign-off slew check sees the slew at a tile's input pin. On the routed top
-# the nets that run along the band to several tiles reached 660 ps there,
-# and flat timing found a path into a tile 45 ps worse than its view. Each
-# tile input over 150 ps at SS gets a buffer beside the pin, outside the
+# The tile's timing view has scalar checks, written with no input slew.
+# The top's copy of the view gives each input a limit of 110 ps (views.tcl
+# of the tile), so that the flow buffers the long nets to tile inputs when
+# it places the top; before that limit, the routed top of run top-eco-17
+# read 480 ps at a tile input and its structure pass buffered 1,776 of
+# them. Estimates before routing read tile pins optimistic, so each tile
+# input still over 100 ps at SS gets a buffer beside the pin, outside the
 # tile; repair_design in pass 2 then sees a cell's input at the far end of
 # the long wire and repairs it.
-set tile_input_slew 150.0
+set tile_input_slew 100.0
 set tile_groups [dict create]
 foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst ref_name] ne "tva_tile"} continue
