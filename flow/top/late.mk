@@ -11,10 +11,10 @@
 # -----------------------------------------------------------------------------
 # Stage inputs
 # -----------------------------------------------------------------------------
-TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/late.mk flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/tile_clock.tcl \
+TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/late.mk flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/clock_leaves.tcl flow/top/tile_clock.tcl \
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
-TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_rounds.tcl \
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/clock_leaves.tcl flow/top/eco_rounds.tcl \
                        flow/top/eco_route.tcl flow/top/eco_choose.tcl flow/top/legalizer.tcl flow/top/pin_access.tcl \
                        flow/top/pin_access_check.tcl
 TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl

@@ -63,6 +63,25 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Long clock leaves are cut here, so that the first detailed route carries
+# the new leaves (clock_leaves.tcl), and the SDC is read again for the
+# registers' new arrivals. Cut after detailed routing alone, the new leaves
+# and their feeds left 44 router violations on clock wires that neither the
+# incremental steps nor a route of every net removed (run top-eco-19). At
+# global route the cut's edits stopped the setup repair (EST-0104, run
+# top-eco-21).
+# The estimate reads leaves lower than extraction: at 45 ps it found 11 of
+# the 18 leaves that extraction read over 45 ps after routing (runs
+# top-eco-22 and -19), so leaves from 30 ps are cut here. Only a leaf whose
+# sinks span more than 25 um gets copies.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+cut_clock_leaves 30.0 cts_clock
+detailed_placement
+estimate_parasitics -placement
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Tree as built
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -digits 1
