@@ -94,9 +94,12 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # Long clock leaves
 # -----------------------------------------------------------------------------
-# Leaves that global route cut are short; the few that extraction reads over
-# 45 ps are cut here (clock_leaves.tcl).
-cut_clock_leaves 45.0 eco_clock
+# The tree stage cuts the long leaves before routing (post_cts.tcl), and
+# leaves that extraction reads over 50 ps are cut here (clock_leaves.tcl).
+# The limit is 60 ps. At 45 ps this pass cut one leaf of 47.0 ps in run
+# top-eco-23, beside a track memory, and the incremental route of the leaf
+# and its feed stuck at 11, then 20 shorts with the memory.
+cut_clock_leaves 50.0 eco_clock
 
 # -----------------------------------------------------------------------------
 # Tile inputs
