@@ -201,52 +201,92 @@ proc route_unwired {drc_report {attempt 1}} {
     # wires and so have no guide: in run top-eco-16, 86 shorts and spacing
     # violations on M1 and M2 where the structure pass's 1,488 new cells
     # stand under such wires. Those nets lose their wires and take their
-    # global routes as guides, and the route runs once more. If violations
-    # still remain, the die is routed again from every net's guides.
-    if {$attempt == 1} {
-        set names {}
-        set stream [open $drc_report]
-        foreach line [split [read $stream] \n] {
-            if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-            foreach source [split [string trim $sources]] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    lappend names [string map {\\ {}} $name]
-                }
-            }
-        }
-        close $stream
-        set block [ord::get_db_block]
-        set unwired 0
-        foreach name [lsort -unique $names] {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr unwired
-            }
-        }
-        puts "Incremental routing: $violations violations left, $unwired of their nets routed again"
-        global_route -start_incremental
-        global_route -end_incremental
-        route_unwired $drc_report 2
-        return
-    }
-    # A full route that keeps the wires did not converge in run top-eco-17
-    # (62 violations, then 78 to 129 over five iterations), so every signal
-    # net loses its wires and the die is routed again from its guides, as
-    # the first detailed route did.
-    puts "Incremental routing: $violations violations left, routing the die again from every guide"
-    global_route -start_incremental
-    global_route -end_incremental
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
-    set violations [detailed_route_num_drvs]
-    if {$violations > 0} {
+    # global routes as guides, and the route runs once more. Run top-eco-24
+    # still left two shorts on M2 beside tile input buffers that way, so
+    # the second and third tries also free every net of the cells within
+    # 5 and then 10 um of each violation. A route of every guide after
+    # taking off all signal wires did not start afresh (run top-eco-19: the
+    # router kept its own wires and stayed at 44 violations), so it is no
+    # longer tried.
+    if {$attempt > 3} {
         error "detailed routing left $violations violations"
     }
+    set names [marker_nets $drc_report]
+    if {$attempt > 1} {
+        set margin [expr {$attempt == 2 ? 5.0 : 10.0}]
+        set near [nets_near [marker_windows $drc_report $margin]]
+        puts "Incremental routing: [llength $near] nets of the cells within [format %.0f $margin] um of the violations"
+        set names [lsort -unique [concat $names $near]]
+    }
+    set block [ord::get_db_block]
+    set unwired 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+        }
+    }
+    puts "Incremental routing: $violations violations left, $unwired nets routed again (try $attempt)"
+    global_route -start_incremental
+    global_route -end_incremental
+    route_unwired $drc_report [expr {$attempt + 1}]
 }
+
+# Nets named in the router's violation report
+proc marker_nets {drc_report} {
+    set names {}
+    set stream [open $drc_report]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend names [string map {\\ {}} $name]
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $names]
+}
+
+# Each violation's box, grown by a margin in um, in database units. A
+# report with no box while violations remain stops the pass.
+proc marker_windows {drc_report margin} {
+    set units [[ord::get_db_block] getDefUnits]
+    set windows {}
+    set stream [open $drc_report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend windows [list [expr {round(($x1 - $margin) * $units)}] [expr {round(($y1 - $margin) * $units)}] \
+                                  [expr {round(($x2 + $margin) * $units)}] [expr {round(($y2 + $margin) * $units)}]]
+        }
+    }
+    close $stream
+    if {[llength $windows] == 0} {
+        error "no violation box in $drc_report"
+    }
+    return $windows
+}
+
+# Signal nets of the standard cells that overlap any of the windows. Tiles
+# and memories are left out, since each would bring all its nets.
+proc nets_near {windows} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                lappend names [$net getName]
+            }
+            break
+        }
+    }
+    return [lsort -unique $names]
+}
+
