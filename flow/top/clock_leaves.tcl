@@ -10,14 +10,14 @@
 # wire's, so it is nearly the same at SS and TT. Each such leaf is cut into
 # groups of sinks no wider and no taller than 25 um, and each group beyond
 # the first gets a copy of the leaf buffer, fed from the same net. The
-# registers keep their depth in the tree. Leaves over 45 ps are cut: with
-# 55 ps, the structure pass of run top-eco-14 left 65.1 ps at a register,
-# and the signed-off top had 59.1 ps at g_segment[0].u_segment.segment_busy,
-# 18.6 ps of wire away from the other loads of its leaf.
+# registers keep their depth in the tree.
 #
-# The cut runs once the tree is built (post_cts.tcl), on estimated wires,
-# and again in the ECO's structure pass for leaves that extraction still
-# finds over the limit.
+# Each caller gives the slew from which leaves are cut: the tree stage from
+# 30 ps on estimated wires (post_cts.tcl), and the ECO's structure pass from
+# 50 ps on extracted wires (eco.tcl). When only the ECO cut, from 55 ps, run
+# top-eco-14 left 65.1 ps at a register, and the signed-off top had 59.1 ps
+# at g_segment[0].u_segment.segment_busy, 18.6 ps of wire away from the
+# other loads of its leaf.
 
 proc inst_center {inst} {
     set box [$inst getBBox]
