@@ -78,6 +78,16 @@ route are read with both corners in one session.
    tile-signoff-12       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-17.rst
    top-eco-18            top, L=3   grt       -38.3         n/a        +12.9     0      n/a             top-eco-17.rst
    top-eco-18            top, L=3   grt       -43.4         n/a        +12.4     0      n/a             top-eco-17.rst
+   top-eco-19            top, L=3   place     +1.0          0.0        +22.6     n/a    n/a             top-eco-19.rst
+   top-eco-19            top, L=3   cts       +5.1          0.0        +14.5 FF  n/a    n/a             top-eco-19.rst
+   top-eco-19            top, L=3   grt       -0.6          -0.6       +12.2     0      n/a             top-eco-19.rst
+   top-eco-19            top, L=3   route     -10.4         n/a        -2.3      0      n/a             top-eco-19.rst
+   top-eco-20            top, L=3   grt       -54.1         -106.2     +0.4      0      n/a             top-eco-19.rst
+   top-eco-21            top, L=3   grt       -134.9        -6,451.7   -14.7     0      n/a             top-eco-19.rst
+   top-eco-23            top, L=3   cts       +5.5          0.0        +14.5 FF  n/a    n/a             top-eco-19.rst
+   top-eco-23            top, L=3   grt       +5.0          0.0        +15.0     0      n/a             top-eco-19.rst
+   top-eco-23            top, L=3   route     +4.4          n/a        -23.4     0      n/a             top-eco-19.rst
+   top-eco-24            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-19.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -96,7 +106,8 @@ ImageMagick:
 ``top-place.png`` is drawn the same way from ``3_place.odb``,
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
 and ``top-eco.png`` from ``6_final.odb`` of run top-eco-14, the top of
-runs top-signoff-10 and top-signoff-11. ``top-signoff-10-paths.txt`` and
+runs top-signoff-10 and top-signoff-11. ``top-eco-23-route.png`` shows the top of run
+top-eco-23 after its detailed route, before the ECO passes. ``top-signoff-10-paths.txt`` and
 ``tile-signoff-9-paths.txt`` (and those of runs top-signoff-8 and
 tile-signoff-7) hold the worst path of each mode at SS (setup) and FF
 (hold) from those runs' sign-off reports, cut out by
@@ -165,3 +176,14 @@ repeated release 1.0's figure for figure (run tile-signoff-12). The top
 was stopped in its ECO stage, and run top-eco-18 tried the structure
 pass's changes at global route without success (run top-eco-17, sections
 3 and 4).
+
+Runs top-eco-19 to -24 went on from the top's floorplan in the same
+build folder. The top's copy of the tile views gave the tile inputs a
+slew limit of 110 ps, so that the top's placement buffers the node
+registers' nets into the tiles, and global route read -0.6 ps of setup
+against -20.2 ps. The long clock leaves are now cut in the tree stage,
+where global route then read +5.0 ps, and the ECO's structure pass
+routed 147 changed nets instead of 2,551. The incremental route of an
+ECO that cut a clock leaf next to a track memory stuck on shorts with the
+memory's edge, and without that cut two shorts beside tile input buffers
+remained (run top-eco-19, sections 2 to 5).

@@ -20,8 +20,8 @@ four segment nodes' forward, normalizer and tile reset registers, so that
 most tiles were fed from another node, and the sign-off make ran the scan
 shift and reset-X checks on intermediate databases. The head of the
 repository fixes all three and moves `rst_n` to the east edge. Its new top
-has been built to detailed routing and has not been signed off (run
-top-eco-17, see Closed and open).
+has been built to detailed routing and has not been signed off (runs
+top-eco-17 to top-eco-24, see Closed and open).
 
 ## Targets and results
 
@@ -131,19 +131,34 @@ tile-signoff-12, unchanged from release 1.0), and release 1.0 at commit
 95deb38 with both levels' SIGNOFF PASS.
 
 Open: the head's top is not signed off. Run top-eco-17 built it from an
-empty folder through detailed routing (30.1 minutes, no violation), and
-its ECO stage was stopped after the structure pass's 1,776 tile input
-buffers left 46 to 62 router violations that neither the incremental
-steps nor a full route keeping the wires removed (run top-eco-17,
-section 3). Buffering those tile inputs at global route instead made
-setup at global route worse, -43.4 ps against -20.2 ps (run top-eco-18, in
-the same record), so it is not in the flow. The flow at the head keeps one
-change, untried: its last fallback routes the die again from every net's
-guides after taking off all signal wires. So the top's
-setup, hold, flat timing, skew, clock slew and IR figures, its hand-off
-views, the reset-X check and the top's scan shift on final databases are
-not yet measured on the head's netlist, and `views/` holds release 1.0's
-views, with `rst_n` on the west edge. `signoff/pending` is empty.
+empty folder through detailed routing, and its ECO stage did not finish:
+the structure pass's 1,776 tile input buffers and 15 cut clock leaves
+left 46 to 62 router violations. Two changes since then bring the top to
+detailed routing in better shape (runs top-eco-19 to top-eco-23, record
+`runs/top-eco-19.rst`):
+- The views of the tile that the top's flow and sign-off read give each
+  tile input a slew limit of 110 ps, so the top's placement buffers the
+  node registers' nets into the tiles. Global route read -0.6 ps of setup
+  against -20.2 ps, and the routed top 129.0 ps at a tile input against
+  479.9 ps (run top-eco-19). The hand-off views carry no such limit.
+- The long clock leaves are cut in the tree stage. Global route read
+  +5.0 ps of setup and +15.0 ps of hold, and the routed top +4.4 ps of
+  setup, -23.4 ps of hold before the ECO's hold repair, and 47.0 ps of
+  clock slew at a register against 114.5 ps.
+
+The ECO's incremental route still stuck, at 11 to 20 shorts, where its
+structure pass cut one more leaf beside a track memory (run top-eco-23).
+Cutting leaves there only over 50 ps, run top-eco-24 routed the 144 nets
+of its 61 tile input buffers down to two shorts on M2 beside the tiles'
+edges, which the route of their four nets did not clear. The ECO's last
+fallback, which took off every signal wire and routed all guides, did
+not start afresh in run top-eco-19 and is gone. In its place the route
+now frees the nets of the cells within 5, then 10 um of each violation;
+that has not yet run in an ECO. So the top's setup, hold, flat timing,
+skew, clock slew and IR figures after the ECO, its hand-off views, the
+reset-X check and the top's scan shift on final databases are not yet
+measured on the head's netlist, and `views/` holds release 1.0's views,
+with `rst_n` on the west edge. `signoff/pending` is empty.
 
 Not done: one `make -k signoff` from an empty folder in one piece. The
 signed-off databases of release 1.0 come from the empty-folder build of
