@@ -201,19 +201,28 @@ proc route_unwired {drc_report {attempt 1}} {
     # wires and so have no guide: in run top-eco-16, 86 shorts and spacing
     # violations on M1 and M2 where the structure pass's 1,488 new cells
     # stand under such wires. Those nets lose their wires and take their
-    # global routes as guides, and the route runs once more. Run top-eco-24
-    # still left two shorts on M2 beside tile input buffers that way, so
-    # the second and third tries also free every net of the cells within
-    # 5 and then 10 um of each violation. A route of every guide after
-    # taking off all signal wires did not start afresh (run top-eco-19: the
-    # router kept its own wires and stayed at 44 violations), so it is no
-    # longer tried.
-    if {$attempt > 3} {
+    # global routes as guides, and the route runs once more (first try).
+    # Run top-eco-24 still left two shorts on M2 beside tile input buffers
+    # that way, and run top-eco-25 left the same two shorts, at the same
+    # boxes, after the nets of every cell within 5 um and then 10 um were
+    # routed again: the shorts come from the cells' pin access, not from
+    # the routes. So the second try moves the standard cells within 1 um
+    # of each violation, each with a site of padding on either side, and
+    # routes every net of a cell that moved; the third and fourth tries
+    # free the nets of the cells within 5 and then 10 um. A route of every
+    # guide after taking off all signal wires did not start afresh (run
+    # top-eco-19: the router kept its own wires and stayed at 44
+    # violations), so it is not tried.
+    if {$attempt > 4} {
         error "detailed routing left $violations violations"
     }
+    # The global router follows the moved cells' nets from here on.
+    global_route -start_incremental
     set names [marker_nets $drc_report]
-    if {$attempt > 1} {
-        set margin [expr {$attempt == 2 ? 5.0 : 10.0}]
+    if {$attempt == 2} {
+        set names [lsort -unique [concat $names [move_cells_near [marker_windows $drc_report 1.0]]]]
+    } elseif {$attempt > 2} {
+        set margin [expr {$attempt == 3 ? 5.0 : 10.0}]
         set near [nets_near [marker_windows $drc_report $margin]]
         puts "Incremental routing: [llength $near] nets of the cells within [format %.0f $margin] um of the violations"
         set names [lsort -unique [concat $names $near]]
@@ -229,7 +238,6 @@ proc route_unwired {drc_report {attempt 1}} {
         }
     }
     puts "Incremental routing: $violations violations left, $unwired nets routed again (try $attempt)"
-    global_route -start_incremental
     global_route -end_incremental
     route_unwired $drc_report [expr {$attempt + 1}]
 }
@@ -290,3 +298,52 @@ proc nets_near {windows} {
     return [lsort -unique $names]
 }
 
+
+# The placed standard cells that overlap any of the windows get a site of
+# padding on either side and are placed again, and the pin access check
+# follows as after any ECO placement. Returns the signal nets of every
+# cell that moved.
+proc move_cells_near {windows} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+            lappend cells $inst
+            break
+        }
+    }
+    if {[llength $cells] == 0} {
+        error "no placed standard cell beside the violations"
+    }
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    foreach inst $cells {
+        lappend ::eco_free_cells [$inst getName]
+        set_placement_padding -instances [list [sta::find_instance [$inst getName]]] -left 1 -right 1
+    }
+    detailed_placement
+    ensure_pin_access
+    set names {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend names [$net getName]
+        }
+    }
+    puts "Incremental routing: [llength $cells] cells beside the violations placed again, $moved moved"
+    if {$moved == 0} {
+        error "no cell moved beside the violations"
+    }
+    return [lsort -unique $names]
+}
