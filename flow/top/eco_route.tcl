@@ -214,13 +214,15 @@ proc route_unwired {drc_report {attempt 1}} {
     # top-eco-19: the router kept its own wires and stayed at 44
     # violations), so it is not tried.
     if {$attempt > 4} {
-        error "detailed routing left $violations violations"
+        write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
+        error "detailed routing left $violations violations (database in 5_5_eco_unrouted.odb)"
     }
     # The global router follows the moved cells' nets from here on.
     global_route -start_incremental
     set names [marker_nets $drc_report]
     if {$attempt == 2} {
-        set names [lsort -unique [concat $names [move_cells_near [marker_windows $drc_report 1.0]]]]
+        set names [lsort -unique [concat $names [move_cells_near [marker_windows $drc_report 1.0] \
+            [marker_windows $drc_report 0.2]]]]
     } elseif {$attempt > 2} {
         set margin [expr {$attempt == 3 ? 5.0 : 10.0}]
         set near [nets_near [marker_windows $drc_report $margin]]
@@ -301,11 +303,15 @@ proc nets_near {windows} {
 
 # The placed standard cells that overlap any of the windows get a site of
 # padding on either side and are placed again, and the pin access check
-# follows as after any ECO placement. Returns the signal nets of every
-# cell that moved.
-proc move_cells_near {windows} {
+# follows as after any ECO placement. A cell at the end of a row has no
+# room to move, so each cell that touches a violation (the inner windows)
+# is also mirrored about its vertical axis where it then stands, which
+# moves its pins within its own outline. Returns the signal nets of every cell that moved
+# or was mirrored.
+proc move_cells_near {windows inner} {
     set block [ord::get_db_block]
     set cells {}
+    set touching {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
         set box [$inst getBBox]
@@ -315,25 +321,40 @@ proc move_cells_near {windows} {
             lappend cells $inst
             break
         }
+        foreach window $inner {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+            lappend touching $inst
+            break
+        }
     }
     if {[llength $cells] == 0} {
         error "no placed standard cell beside the violations"
     }
     set places [dict create]
     foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
     foreach inst $cells {
         lappend ::eco_free_cells [$inst getName]
         set_placement_padding -instances [list [sta::find_instance [$inst getName]]] -left 1 -right 1
     }
     detailed_placement
+    # The legalizer gives each cell it places its row's orientation, so
+    # the mirror follows it.
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    foreach inst $touching {
+        set location [$inst getLocation]
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        $inst setLocation {*}$location
+    }
     ensure_pin_access
     set names {}
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+        if {[dict exists $places $name] &&
+            [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
         incr moved
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -341,7 +362,7 @@ proc move_cells_near {windows} {
             lappend names [$net getName]
         }
     }
-    puts "Incremental routing: [llength $cells] cells beside the violations placed again, $moved moved"
+    puts "Incremental routing: [llength $cells] cells beside the violations placed again, [llength $touching] of them mirrored, $moved moved or mirrored"
     if {$moved == 0} {
         error "no cell moved beside the violations"
     }
