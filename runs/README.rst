@@ -88,6 +88,12 @@ route are read with both corners in one session.
    top-eco-23            top, L=3   grt       +5.0          0.0        +15.0     0      n/a             top-eco-19.rst
    top-eco-23            top, L=3   route     +4.4          n/a        -23.4     0      n/a             top-eco-19.rst
    top-eco-24            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-19.rst
+   top-eco-25            top, L=3   cts       +5.5          0.0        +14.5 FF  n/a    n/a             top-eco-25.rst
+   top-eco-25            top, L=3   grt       +5.0          0.0        +15.0     0      n/a             top-eco-25.rst
+   top-eco-25            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-25.rst
+   top-eco-26            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-25.rst
+   top-eco-27            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-25.rst
+   tile-signoff-13       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-25.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -187,3 +193,10 @@ routed 147 changed nets instead of 2,551. The incremental route of an
 ECO that cut a clock leaf next to a track memory stuck on shorts with the
 memory's edge, and without that cut two shorts beside tile input buffers
 remained (run top-eco-19, sections 2 to 5).
+
+Runs top-eco-25 to -27 ran the ECO's route fallbacks on those two shorts:
+the route of the nets named in them, of every net of the cells within 5
+and 10 um, a move of the cells within 1 um and a mirror of the cells at
+the shorts. Both shorts stayed at the same boxes through every try, and
+the tile's sign-off with the release bars passed again in run
+tile-signoff-13 (record ``top-eco-25.rst``).

@@ -135,16 +135,16 @@ tiles' edges that face the band, at x = 157 um:
 The run was stopped before the last fallback, 55 minutes into the ECO
 stage.
 
-6 The ECO's route fallback at the head
-======================================
+6 The ECO's route fallback of commit d0c618c
+============================================
 
 The last fallback, which took off every signal wire and routed all
 guides, did not start afresh in run top-eco-19, so it is gone. When the
 nets named in the violations do not clear them, the second and third
 tries now also free every net of the standard cells within 5 and then
 10 um of each violation. On run top-eco-23's routed top with run
-top-eco-24's report those are 189 and 567 nets. This has been run only
-in that test of its net lists, not in an ECO.
+top-eco-24's report those are 189 and 567 nets. Runs top-eco-25 to
+top-eco-27 ran it in the ECO (record ``runs/top-eco-25.rst``).
 
 7 Not reached
 =============

@@ -200,19 +200,21 @@ proc route_unwired {drc_report {attempt 1}} {
     # Violations that the steps cannot remove lie on nets that kept their
     # wires and so have no guide: in run top-eco-16, 86 shorts and spacing
     # violations on M1 and M2 where the structure pass's 1,488 new cells
-    # stand under such wires. Those nets lose their wires and take their
-    # global routes as guides, and the route runs once more (first try).
-    # Run top-eco-24 still left two shorts on M2 beside tile input buffers
-    # that way, and run top-eco-25 left the same two shorts, at the same
-    # boxes, after the nets of every cell within 5 um and then 10 um were
-    # routed again: the shorts come from the cells' pin access, not from
-    # the routes. So the second try moves the standard cells within 1 um
-    # of each violation, each with a site of padding on either side, and
-    # routes every net of a cell that moved; the third and fourth tries
-    # free the nets of the cells within 5 and then 10 um. A route of every
-    # guide after taking off all signal wires did not start afresh (run
-    # top-eco-19: the router kept its own wires and stayed at 44
-    # violations), so it is not tried.
+    # stand under such wires. The tries below take the wires off the nets
+    # named in the violations (first try), move the cells within 1 um and
+    # mirror those at the violations (second), and take the wires off every
+    # net of the cells within 5 and 10 um (third and fourth). None of them
+    # works on the top: in runs top-eco-25 to top-eco-27 two shorts on M2
+    # stayed at the same boxes through all four tries, and the database
+    # written after the fourth held 664 signal nets with neither wire nor
+    # guide, among them net9948 of one of the two shorts. These nets lost
+    # their guides when this procedure was first called. The likely cause
+    # is that the router does not route a net without a guide, while its
+    # own copy of the old wires, which taking the wires off in the database
+    # does not reach, still carries the shorts; this is not yet shown. A
+    # route of every guide after taking off all signal wires
+    # did not start afresh either (run top-eco-19: the router kept its own
+    # wires and stayed at 44 violations).
     if {$attempt > 4} {
         write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
         error "detailed routing left $violations violations (database in 5_5_eco_unrouted.odb)"

@@ -21,7 +21,7 @@ most tiles were fed from another node, and the sign-off make ran the scan
 shift and reset-X checks on intermediate databases. The head of the
 repository fixes all three and moves `rst_n` to the east edge. Its new top
 has been built to detailed routing and has not been signed off (runs
-top-eco-17 to top-eco-24, see Closed and open).
+top-eco-17 to top-eco-27, see Closed and open).
 
 ## Targets and results
 
@@ -35,7 +35,8 @@ top-signoff-10 on the same databases. The layout figures are therefore
 those of release 1.0's netlist. At the head, the event time, bench runs,
 top mutants and coverage are the same in a `signoff run --only
 lock,design,bench,coverage,mutants` on the new RTL, and the tile's figures
-in run tile-signoff-12, whose tile is unchanged.
+in run tile-signoff-13 (`--release`, commit 476c025), whose tile is
+unchanged.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -126,15 +127,14 @@ read again within the record's bounds.
 
 Closed: the documents, the reference model and testbench with their bars
 met, the RTL at the head with its three fixes (bench, coverage and mutants
-as in the table), the tile's layout, views and SIGNOFF PASS (run
-tile-signoff-12, unchanged from release 1.0), and release 1.0 at commit
-95deb38 with both levels' SIGNOFF PASS.
+as in the table), the tile's layout, views and SIGNOFF PASS with
+`--release` (run tile-signoff-13 at commit 476c025, unchanged from release
+1.0), the scan shift on the tile's final database (`make scan-shift` at
+commit 46e58f8: 8 chains, 1,983 flip-flops, `SCAN PASS`), and release 1.0
+at commit 95deb38 with both levels' SIGNOFF PASS.
 
-Open: the head's top is not signed off. Run top-eco-17 built it from an
-empty folder through detailed routing, and its ECO stage did not finish:
-the structure pass's 1,776 tile input buffers and 15 cut clock leaves
-left 46 to 62 router violations. Two changes since then bring the top to
-detailed routing in better shape (runs top-eco-19 to top-eco-23, record
+Open: the head's top is not signed off. Its stages up to detailed
+routing are in good shape (runs top-eco-19 to top-eco-23, record
 `runs/top-eco-19.rst`):
 - The views of the tile that the top's flow and sign-off read give each
   tile input a slew limit of 110 ps, so the top's placement buffers the
@@ -142,23 +142,29 @@ detailed routing in better shape (runs top-eco-19 to top-eco-23, record
   against -20.2 ps, and the routed top 129.0 ps at a tile input against
   479.9 ps (run top-eco-19). The hand-off views carry no such limit.
 - The long clock leaves are cut in the tree stage. Global route read
-  +5.0 ps of setup and +15.0 ps of hold, and the routed top +4.4 ps of
-  setup, -23.4 ps of hold before the ECO's hold repair, and 47.0 ps of
-  clock slew at a register against 114.5 ps.
+  +5.0 ps of setup and +15.0 ps of hold with no overflow, and the routed
+  top +4.4 ps of setup, -23.4 ps of hold before the ECO's hold repair,
+  and 47.0 ps of clock slew at a register against 114.5 ps.
 
-The ECO's incremental route still stuck, at 11 to 20 shorts, where its
-structure pass cut one more leaf beside a track memory (run top-eco-23).
-Cutting leaves there only over 50 ps, run top-eco-24 routed the 144 nets
-of its 61 tile input buffers down to two shorts on M2 beside the tiles'
-edges, which the route of their four nets did not clear. The ECO's last
-fallback, which took off every signal wire and routed all guides, did
-not start afresh in run top-eco-19 and is gone. In its place the route
-now frees the nets of the cells within 5, then 10 um of each violation;
-that has not yet run in an ECO. So the top's setup, hold, flat timing,
-skew, clock slew and IR figures after the ECO, its hand-off views, the
-reset-X check and the top's scan shift on final databases are not yet
-measured on the head's netlist, and `views/` holds release 1.0's views,
-with `rst_n` on the west edge. `signoff/pending` is empty.
+The ECO stage does not finish. Its structure pass buffers 61 tile inputs,
+and the incremental route of their 144 nets stops at two shorts on M2,
+at (157.28, 100.01) and (157.16, 148.81) um, at the end of the rows in
+front of `g_track_buffer[3]`'s memory. Runs top-eco-24 to top-eco-27
+(records `runs/top-eco-19.rst` and `runs/top-eco-25.rst`) routed again
+the nets named in them, then every net of the cells within 5 and 10 um,
+moved the cells within 1 um and mirrored those at the shorts. Both shorts
+stayed at the same boxes in every try. The database written after the
+last try holds no wire of those nets at the shorts, and 664 signal nets
+with neither wire nor guide: the nets that a try frees are not routed
+again, and the router reports the shorts against its own copy of wires
+that the database no longer holds. Keeping the guides of the nets near
+the changed cells when the incremental route starts, so that the router
+itself can move their wires, has not been written or run. So the top's
+setup, hold, flat timing, skew, clock slew and IR figures after the ECO,
+its hand-off views, the reset-X check and the top's scan shift on final
+databases are not yet measured on the head's netlist, and `views/` holds
+release 1.0's views, with `rst_n` on the west edge. `signoff/pending` is
+empty.
 
 Not done: one `make -k signoff` from an empty folder in one piece. The
 signed-off databases of release 1.0 come from the empty-folder build of
