@@ -14,6 +14,33 @@ proc extract_to {database spef} {
         [file join $::eco_script_dir extract.tcl] >@ stdout 2>@ stderr
 }
 
+# Saved database, its extraction read back
+proc save_extracted {database} {
+    write_db $database.odb
+    extract_to $database.odb $database.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $database.spef
+    }
+}
+
+# Worst slew at the registers' clock pins and at the tiles' inputs
+proc report_edges {} {
+    set clock_worst 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $clock_worst} { set clock_worst $slew }
+    }
+    set tile_worst 0.0
+    foreach inst [get_cells -hierarchical *] {
+        if {[get_property $inst ref_name] ne "tva_tile"} continue
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $tile_worst} { set tile_worst $slew }
+        }
+    }
+    puts [format "Worst slew: %.1f ps at a register clock pin, %.1f ps at a tile input" $clock_worst $tile_worst]
+}
+
 # Footprint of every net before the repair
 # The kit's L, R and SL flavours of a cell have the same outline and pin
 # shapes and differ only in their threshold layers. With
