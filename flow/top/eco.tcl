@@ -122,22 +122,11 @@ puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
 # -----------------------------------------------------------------------------
 # Placed structure, handed to a fresh router
 # -----------------------------------------------------------------------------
-# The structure pass changes some 150 nets and places its buffers beside
+# The structure pass changes some 120 nets and places its buffers beside
 # the tiles' pins, where the wires of unchanged nets run. Routed
 # incrementally in this session, two shorts on M2 between such a wire and
 # a new buffer's pin stayed through every repair step and every fallback
-# of eco_route.tcl (runs top-eco-25 to top-eco-27). The router keeps its
-# own copy of the routed die, and a net that keeps its wires has no guide
-# and is left as it is. The pass therefore ends with its cells legalized
-# and every net given a guide, and eco_repair.tcl routes the whole die
-# again from those guides in a new session.
-detailed_placement
-ensure_pin_access
-set changed 0
-dict for {net_name pins} [net_footprints] {
-    if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} continue
-    incr changed
-}
-puts "Structure pass, nets changed: $changed"
-global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_3_eco_structure.odb
+# of eco_route.tcl (runs top-eco-25 to top-eco-27), so the pass hands its
+# placed result to eco_structure_route.tcl instead (hand_off_placed in
+# eco_rounds.tcl).
+hand_off_placed $before $::env(RESULTS_DIR)/5_3_eco_structure.odb

@@ -103,6 +103,27 @@ proc repair_round {name with_design {setup_margin 5} {moves all}} {
     route_changed $name $before
 }
 
+# A pass's placed result for a fresh router
+# The pass's cells are legalized and their pins checked as in
+# route_changed, every net is given a guide, and the database is written
+# for the next session's route_afresh (eco_route.tcl). The router of this
+# session keeps its own copy of the routed die: a net that keeps its wires
+# loses its guide in route_unwired and is not moved again, so a short
+# between such a wire and a new pin or cell stays (runs top-eco-25 to
+# top-eco-28).
+proc hand_off_placed {before database} {
+    detailed_placement
+    ensure_pin_access
+    set changed 0
+    dict for {net_name pins} [net_footprints] {
+        if {[dict exists $before $net_name] && [dict get $before $net_name] eq $pins} continue
+        incr changed
+    }
+    puts "Nets changed by the pass: $changed, handed to a fresh router in [file tail $database]"
+    global_route -end_incremental
+    write_db $database
+}
+
 # The changed nets lose their wires and are routed again
 proc route_changed {name before} {
     detailed_placement

@@ -59,6 +59,38 @@ if {[info commands ::eco_unlocked_detailed_placement] eq ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Routing afresh
+# -----------------------------------------------------------------------------
+# A database that a pass handed on (hand_off_placed in eco_rounds.tcl) is
+# routed from its guides by the router of a new session. Every signal wire
+# comes off first, so that each net is routed from its guide. A route that
+# leaves a violation or an unrouted net stops the stage.
+proc route_afresh {drc_report} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "Wires taken off before routing again: $taken nets"
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$route_args
+    if {![design_is_routed]} {
+        error "detailed routing left unrouted nets"
+    }
+    if {[detailed_route_num_drvs] > 0} {
+        error "detailed routing left [detailed_route_num_drvs] violations"
+    }
+    check_antennas -report_file [file rootname $drc_report]_antennas.log
+}
+
+# -----------------------------------------------------------------------------
 # Incremental routing
 # -----------------------------------------------------------------------------
 # The detailed router rips up and routes again every net that has a route

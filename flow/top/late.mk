@@ -14,7 +14,8 @@
 TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/late.mk flow/top/cts.tcl flow/top/legalizer.tcl flow/top/post_cts.tcl flow/top/clock_leaves.tcl flow/top/tile_clock.tcl \
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
-TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/clock_leaves.tcl flow/top/eco_rounds.tcl \
+TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_structure_route.tcl flow/top/eco_repair.tcl \
+                       flow/top/eco_timing.tcl flow/top/clock_leaves.tcl flow/top/eco_rounds.tcl \
                        flow/top/eco_route.tcl flow/top/eco_choose.tcl flow/top/legalizer.tcl flow/top/pin_access.tcl \
                        flow/top/pin_access_check.tcl
 TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
@@ -40,14 +41,19 @@ top-route: top-cts
 	    $(TOP_LATE_ORFS) clean_route clean_finish && \
 	    $(TOP_LATE_ORFS) do-5_1_grt do-5_route.sdc)
 
-# eco.tcl routes the top and places the structure pass from its extracted
-# wires (5_3_eco_structure.odb); eco_repair.tcl, in a session of its own,
-# routes that afresh and repairs it on extracted wires. The stage reads
-# 5_1_grt.odb and writes 5_route.odb, so it can run again.
+# The ECO runs in four sessions, each of which reads the database that the
+# one before it wrote: eco.tcl routes the top and places the structure
+# pass from its extracted wires (5_3_eco_structure.odb),
+# eco_structure_route.tcl routes that afresh (5_5_eco_structure.odb),
+# eco_repair.tcl places the repair pass (5_6_eco_repair.odb), and
+# eco_timing.tcl routes that afresh and runs the timing and hold passes.
+# The stage reads 5_1_grt.odb and writes 5_route.odb, so it can run again.
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),final,$(TOP_ROUTED), \
 	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair run)
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_structure_route.tcl RUN_LOG_NAME_STEM=5_5_eco_structure_route run && \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair run && \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_eco_timing run)
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
