@@ -85,38 +85,9 @@ cut_clock_leaves 50.0 eco_clock
 # read 480 ps at a tile input and its structure pass buffered 1,776 of
 # them. Estimates before routing read tile pins optimistic, so each tile
 # input still over 100 ps at SS gets a buffer beside the pin, outside the
-# tile; repair_design in pass 2 then sees a cell's input at the far end of
-# the long wire and repairs it.
-set tile_input_slew 100.0
-set tile_groups [dict create]
-foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst ref_name] ne "tva_tile"} continue
-    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-        if {[get_property $pin lib_pin_name] eq "clk"} continue
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $tile_input_slew} continue
-        set net [get_nets -of_objects $pin]
-        dict lappend tile_groups [list [get_full_name $inst] [get_full_name $net]] $pin
-    }
-}
-set tile_buffers 0
-set units [[ord::get_db_block] getDefUnits]
-dict for {key pins} $tile_groups {
-    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
-    set tile_box [[$iterm getInst] getBBox]
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
-    # The tiles' pins face the band: step 2 um out of the tile
-    if {abs([$pin_box yMin] - [$tile_box yMin]) < abs([$pin_box yMax] - [$tile_box yMax])} {
-        set y [expr {[$tile_box yMin] / double($units) - 2.0}]
-    } else {
-        set y [expr {[$tile_box yMax] / double($units) + 2.0}]
-    }
-    incr tile_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-        -buffer_name eco_tile_input_$tile_buffers -net_name eco_tile_input_net_$tile_buffers
-}
-puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
+# tile (buffer_tile_inputs in eco_rounds.tcl); repair_design in pass 2
+# then sees a cell's input at the far end of the long wire and repairs it.
+buffer_tile_inputs 100.0 eco_tile_input
 
 
 # -----------------------------------------------------------------------------

@@ -103,6 +103,42 @@ proc repair_round {name with_design {setup_margin 5} {moves all}} {
     route_changed $name $before
 }
 
+# Tile inputs over a slew at SS, each given a BUFx4 beside its pin
+# The buffer stands 2 um outside the tile, in front of the pin, and takes
+# every pin of its tile on the net; the names start with the prefix.
+proc buffer_tile_inputs {tile_input_slew prefix} {
+    set tile_groups [dict create]
+    foreach inst [get_cells -hierarchical *] {
+        if {[get_property $inst ref_name] ne "tva_tile"} continue
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] eq "clk"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $tile_input_slew} continue
+            set net [get_nets -of_objects $pin]
+            dict lappend tile_groups [list [get_full_name $inst] [get_full_name $net]] $pin
+        }
+    }
+    set tile_buffers 0
+    set units [[ord::get_db_block] getDefUnits]
+    dict for {key pins} $tile_groups {
+        set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+        set tile_box [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+        # The tiles' pins face the band: step 2 um out of the tile
+        if {abs([$pin_box yMin] - [$tile_box yMin]) < abs([$pin_box yMax] - [$tile_box yMax])} {
+            set y [expr {[$tile_box yMin] / double($units) - 2.0}]
+        } else {
+            set y [expr {[$tile_box yMax] / double($units) + 2.0}]
+        }
+        incr tile_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+            -buffer_name ${prefix}_$tile_buffers -net_name ${prefix}_net_$tile_buffers
+    }
+    puts "Tile inputs over [format %.0f $tile_input_slew] ps: buffers $tile_buffers"
+    return $tile_buffers
+}
+
 # A pass's placed result for a fresh router
 # The pass's cells are legalized and their pins checked as in
 # route_changed, every net is given a guide, and the database is written
@@ -178,12 +214,14 @@ proc repair_slew_pins {} {
     }
 
     # Input pins of signal nets within 10% of the limit; every input pin
-    # that the report lists must be among them.
+    # that the report lists must be among them. The limit is 320 ps, and
+    # 110 ps at the tiles' inputs (the top's copy of the tile's views).
     set groups [dict create]
     set near {}
     foreach pin [get_pins -hierarchical -filter "direction == input" *] {
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= 288.0} continue
+        if {$slew eq "" || $slew <= 99.0} continue
+        if {$slew <= 288.0 && [get_property [get_cells -of_objects $pin] ref_name] ne "tva_tile"} continue
         set net [get_nets -quiet -of_objects $pin]
         if {![llength $net]} continue
         if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue

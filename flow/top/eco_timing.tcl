@@ -1,26 +1,26 @@
 # =============================================================================
 # eco_timing.tcl
-# Detailed routing of the repair pass's result, timing and hold passes
+# Buffers of the timing pass, placed on the routed repair pass
 # =============================================================================
 
-# The placed result of the repair pass (eco_repair.tcl) is routed here
-# afresh, and its setup is repaired on the extracted wires by threshold
-# swaps, which change no net, and its hold at FF by buffers, in the same
-# session, so that the router keeps its own view of the routed die and
-# the few nets that these passes change are routed incrementally
-# (eco_route.tcl). Extraction, the choice of threshold swaps and the hold
-# check at FF alone run in sessions of their own on databases saved on the
-# way, and the result is 5_route.odb.
+# On the extracted wires of the routed repair pass (eco_repair_route.tcl),
+# the tile inputs near their slew limit get a buffer beside the pin, other
+# slew misses a buffer on their net, and the endpoints short of hold at
+# FF their hold buffers. The pass hands its placed result to a fresh
+# router (eco_close.tcl), as the structure and repair passes do: in run
+# top-eco-28 the routed repair pass read 3 tile inputs over their limit of
+# 110 ps (worst 120.7 ps), where the structure pass's extraction had read
+# them at 100 ps or less, and buffers routed incrementally stop at shorts
+# with the wires of unchanged nets (runs top-eco-25 to top-eco-28). Setup
+# is repaired after that route, by threshold swaps alone (eco_close.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_6_eco_repair.odb 5_1_grt.sdc
+load_design 5_7_eco_repair_routed.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] legalizer.tcl]
 source [file join [file dirname [info script]] pin_access.tcl]
 source [file join [file dirname [info script]] eco_rounds.tcl]
 
 # As in eco.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-route_afresh $::env(REPORTS_DIR)/5_eco_repair_drc.rpt
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -31,59 +31,18 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 54 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
 set_clock_uncertainty -hold  15 [get_pins {g_segment[*].g_tile[*].u_tile/clk}]
 
-# =============================================================================
-# Pass 3: timing
-# =============================================================================
-set round $::env(RESULTS_DIR)/5_7_eco_loop
-save_extracted $round
-# Passes with slew repair while the extracted result misses
-# Run top-signoff-8 ended with 6 slew violations and -21.9 ps of setup at
-# SS after its second round, which nothing had extracted and judged again.
-# A pass with slew misses buffers them and repairs setup by threshold
-# swaps, so that only the new buffers' nets and their neighbours' are
-# routed again. A pass without slew misses swaps thresholds and routes
-# nothing, and its extracted figure is the repair's own. Only when such a
-# pass leaves setup missing does the next one size cells too, and since
-# its reroute moves setup again, a threshold pass follows it: in the loop
-# test on run top-eco-11's database, sizing predicted 20 ps of margin and
-# its check read -7.1 ps. Six passes at most.
-set ::footprint_by_geometry 1
-set pass 0
-set moves vt
-set last ""
-while {1} {
-    if {$pass > 0} {
-        save_extracted $round
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $round.spef
-    }
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set slews [sta::max_slew_violation_count]
-    puts [format "Timing pass check %d: setup %.1f ps, %d slew violations" $pass $setup $slews]
-    if {($setup >= 0 && $slews == 0) || $pass >= 6} break
-    report_check_types -max_slew -violators
-    report_checks -path_delay max -group_path_count 5 -format end -digits 1
-    incr pass
-    if {$slews == 0 && $last ne "swap"} {
-        threshold_round $pass $round
-        set last swap
-    } else {
-        if {$last eq "swap"} { set moves all }
-        repair_round $pass slew 20 $moves
-        set last route
-    }
+set round $::env(RESULTS_DIR)/5_7_eco_repair_routed
+foreach corner {slow fast} {
+    read_spef -corner $corner $round.spef
 }
-if {$setup < 0 || $slews > 0} {
-    puts [format "Timing pass ends after %d passes with setup %.1f ps and %d slew violations" $pass $setup $slews]
-}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-
-# =============================================================================
-# Pass 4: hold at FF alone
-# =============================================================================
-# The endpoints and their buffer counts come from a session with the fast
-# corner alone (eco_choose.tcl), on the saved result of the timing pass.
+# -----------------------------------------------------------------------------
+# Hold at FF alone, chosen first on the extracted wires
+# -----------------------------------------------------------------------------
+# As in eco_close.tcl's hold pass: the endpoints and their buffer counts
+# come from a session with the fast corner alone (eco_choose.tcl).
 file delete $round.hold
 exec env ECO_HOLD_ROUND=$round CORNERS=fast \
     [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] \
@@ -92,9 +51,27 @@ exec env ECO_HOLD_ROUND=$round CORNERS=fast \
 if {![file exists $round.hold]} {
     error "the hold check at FF wrote no list"
 }
+
 lock_snapshot
 set before [net_footprints]
 global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Tile inputs and other slew misses
+# -----------------------------------------------------------------------------
+# A route afresh moves a tile input's slew by a fifth or more, so each tile
+# input over 85 ps at SS, 77% of its limit, gets its buffer here.
+buffer_tile_inputs 85.0 eco_timing_input
+set slews [sta::max_slew_violation_count]
+puts "Slew misses after the tile input buffers: $slews"
+if {$slews > 0} {
+    report_check_types -max_slew -violators
+    repair_slew_pins
+}
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
 set inserted 0
 set stream [open $round.hold]
 foreach line [split [read $stream] \n] {
@@ -112,9 +89,4 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 puts "Hold buffers at FF: $inserted"
-route_changed hold $before
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+hand_off_placed $before $::env(RESULTS_DIR)/5_8_eco_timing.odb

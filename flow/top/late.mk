@@ -15,7 +15,7 @@ TOP_CTS_INPUTS       = $(TOP_WORK)/place.sha flow/top/late.mk flow/top/cts.tcl f
                        flow/top/report_timing.tcl
 TOP_ROUTE_INPUTS     = $(TOP_WORK)/cts.sha flow/top/legalizer.tcl flow/top/grt_repair.tcl flow/top/grt_check.tcl
 TOP_ECO_INPUTS       = $(TOP_WORK)/route.sha flow/top/extract.tcl flow/top/eco.tcl flow/top/eco_structure_route.tcl flow/top/eco_repair.tcl \
-                       flow/top/eco_timing.tcl flow/top/clock_leaves.tcl flow/top/eco_rounds.tcl \
+                       flow/top/eco_repair_route.tcl flow/top/eco_timing.tcl flow/top/eco_close.tcl flow/top/clock_leaves.tcl flow/top/eco_rounds.tcl \
                        flow/top/eco_route.tcl flow/top/eco_choose.tcl flow/top/legalizer.tcl flow/top/pin_access.tcl \
                        flow/top/pin_access_check.tcl
 TOP_FINAL_INPUTS     = $(TOP_WORK)/eco.sha flow/top/final_rc.tcl flow/top/report_timing.tcl
@@ -41,19 +41,24 @@ top-route: top-cts
 	    $(TOP_LATE_ORFS) clean_route clean_finish && \
 	    $(TOP_LATE_ORFS) do-5_1_grt do-5_route.sdc)
 
-# The ECO runs in four sessions, each of which reads the database that the
-# one before it wrote: eco.tcl routes the top and places the structure
-# pass from its extracted wires (5_3_eco_structure.odb),
-# eco_structure_route.tcl routes that afresh (5_5_eco_structure.odb),
-# eco_repair.tcl places the repair pass (5_6_eco_repair.odb), and
-# eco_timing.tcl routes that afresh and runs the timing and hold passes.
+# The ECO runs in six sessions, each of which reads the database that the
+# one before it wrote. A pass that places cells hands its result to a
+# fresh router in the next session (hand_off_placed and route_afresh).
+#   eco.tcl                  route, extract, place the structure pass
+#   eco_structure_route.tcl  route afresh, extract (5_5_eco_structure)
+#   eco_repair.tcl           place the repair pass (5_6_eco_repair)
+#   eco_repair_route.tcl     route afresh, extract (5_7_eco_repair_routed)
+#   eco_timing.tcl           place tile input, slew and hold buffers
+#   eco_close.tcl            route afresh, threshold swaps, last hold check
 # The stage reads 5_1_grt.odb and writes 5_route.odb, so it can run again.
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),final,$(TOP_ROUTED), \
 	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run && \
 	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_structure_route.tcl RUN_LOG_NAME_STEM=5_5_eco_structure_route run && \
 	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair run && \
-	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_7_eco_timing run)
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_repair_route.tcl RUN_LOG_NAME_STEM=5_7_eco_repair_route run && \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing run && \
+	    $(TOP_LATE_ORFS) RUN_SCRIPT=flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_9_eco_close run)
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),,$(TOP_RESULTS)/6_final.gds, \
