@@ -1,17 +1,17 @@
 name,figure,value
 tva,bench_event_cycles,4541
-tva,cell_area_um2,3107.99
+tva,cell_area_um2,3136.29
 tva,core_area_um2,137248
 tva,die_area_um2,138983
 tva,excepted_endpoints,0
 tva,exceptions,2
-tva,hold_slack_ns,0.006889
+tva,hold_slack_ns,0.004798
 tva,period_ns,0.941
-tva,power_mw,175.523
-tva,setup_slack_ns,0.02017
-tva,synth_cells,13655
-tva,timed_endpoints,17834
-tva,wire_length_um,567088
+tva,power_mw,177.086
+tva,setup_slack_ns,0.008072
+tva,synth_cells,14521
+tva,timed_endpoints,19258
+tva,wire_length_um,551574
 tva_tile,bench_event_cycles,4541
 tva_tile,cell_area_um2,3525.81
 tva_tile,core_area_um2,4976.45
