@@ -13,10 +13,13 @@ formats and the order of events at the ports are given in the interface
 description, and its function and physical plan in the specification.
 
 The sign-off command passes at both levels with the release bars, for the
-tile in run tile-signoff-10 and for the top in run top-signoff-11, both
-made at commit 95deb38, whose design, flow and views are those of release
-1.0. The figures in these notes come from those runs and from the own
-checks of the same make, among them the flat timing over both levels.
+tile in run tile-signoff-14 (commit a7912c2) and for the top in run
+top-signoff-13 (commit 3c3c97c), on the databases whose views
+``views/`` holds. Run top-signoff-12 is the same top's sign-off with
+``--record``, in the make whose own checks give the flat timing over both
+levels. The figures in these notes come from those runs. Release 1.0
+(commit 95deb38, runs tile-signoff-10 and top-signoff-11) had the same
+tile and the top before the three fixes that the README names.
 Each table names the run of every figure, so that a later run can replace
 them row by row.
 
@@ -28,7 +31,7 @@ them row by row.
 
 The block is a rectangle of 554.688 x 250.560 um (138,982.6 um2, 2.214:1)
 with its origin at the south-west corner. The LEF abstract and the final
-database give the same outline (the view check of run top-signoff-11).
+database give the same outline (the view check of run top-signoff-12).
 
 The tiles, 59.4 x 89.1 um each, stand in two rows of eight on a column
 pitch of 69.12 um from x = 5.184 um. The south row stands at y = 5.94 um
@@ -125,12 +128,12 @@ are given below, at the midpoint of early and late arrival.
    ==============================================  ==============  ==============  ======  ==============
    Figure                                          SS              FF              Budget  Run
    ==============================================  ==============  ==============  ======  ==============
-   Insertion delay, every register of both levels  390.0 to 518.9  267.0 to 363.0  595     top-signoff-11
-   Skew over both levels                           72.4            57.4            100     top-signoff-11
-   Tile clock pins                                 287.2 to 296.3  200.2 to 207.7  360     top-signoff-11
-   Port registers, worst from their mean           5.2             4.3             25      top-signoff-11
-   Tile latency from its clock pin                 166.2           104.3           200     tile-signoff-10
-   Port-delay reference                            445.7           308.5                   top-signoff-11
+   Insertion delay, every register of both levels  362.3 to 485.9  242.0 to 337.1  595     top-signoff-12
+   Skew over both levels                           70.1            59.3            100     top-signoff-12
+   Tile clock pins                                 290.0 to 297.9  202.0 to 208.7  360     top-signoff-12
+   Port registers, worst from their mean           6.6             6.0             25      top-signoff-12
+   Tile latency from its clock pin                 166.2           104.3           200     tile-signoff-14
+   Port-delay reference                            424.1           287.9                   top-signoff-12
    ==============================================  ==============  ==============  ======  ==============
 
 Every port budget of section 4 counts from the port-delay reference, the
@@ -144,9 +147,9 @@ delay. The Liberty views carry the block's insertion delay on ``clk``.
 
 The SDC names the reference as a register, the top register whose arrival
 lies nearest the mean. In the flat run over both levels of run
-top-signoff-11 that register is ``u_streamer.queue[0][44]`` at SS, at
-445.7 ps (417.1 ps early, 474.2 ps late), and ``u_loader.descriptor0[38]``
-at FF, at 308.5 ps (289.5 ps early, 327.5 ps late).
+top-signoff-12 that register is ``u_hub.g_ring[2].entry[40]`` at SS, at
+424.1 ps (397.5 ps early, 450.7 ps late), and ``u_streamer.res_data[63]``
+at FF, at 287.9 ps (269.4 ps early, 306.4 ps late).
 
 4 Port timing
 =============
@@ -192,12 +195,12 @@ levels' netlists and parasitics together.
    ===========================================  ======  ==================
    Check                                        Slack   Run
    ===========================================  ======  ==================
-   Tile, setup at SS                            +1.0    tile-signoff-10
-   Tile, hold at FF                             +5.7    tile-signoff-10
-   Top, setup at SS                             +20.2   top-signoff-11
-   Top, hold at FF                              +6.9    top-signoff-11
-   Flat over both levels, setup at SS           +1.1    top-signoff-11
-   Flat over both levels, hold at FF            +6.1    top-signoff-11
+   Tile, setup at SS                            +1.0    tile-signoff-14
+   Tile, hold at FF                             +5.7    tile-signoff-14
+   Top, setup at SS                             +8.1    top-signoff-13
+   Top, hold at FF                              +4.8    top-signoff-13
+   Flat over both levels, setup at SS           +1.1    top-signoff-12
+   Flat over both levels, hold at FF            +4.8    top-signoff-12
    ===========================================  ======  ==================
 
 The worst flat setup path lies inside a tile, from the broadcast register
@@ -219,7 +222,7 @@ The chip must lay horizontal M8 straps across them, 1.6 um wide, in VDD
 and VSS pairs 0.48 um apart, a pair every 21.6 um. VDD is centred at
 y = 10.8 + 21.6 n um and VSS at y = 12.88 + 21.6 n um, with vias at every
 crossing. The sign-off analysis feeds the block at these crossings as
-ideal sources, 621 on VDD and 572 on VSS (run top-signoff-11).
+ideal sources, 621 on VDD and 572 on VSS (run top-signoff-12).
 
 The static IR drop is budgeted at 3% a rail from the M8 crossings down to
 any cell, 2% in the top and 1% in a tile, because the drops of the two
@@ -236,18 +239,20 @@ cell delays, so glitch power is not counted.
    ==================================================  ======================  ======  ==============
    Figure                                              Value                   Budget  Run
    ==================================================  ======================  ======  ==============
-   Power of the block                                  175.5 mW                        top-signoff-11
-   Power in the tiles and memories                     162.0 mW                        top-signoff-11
-   Power in the sixteen tiles, 7.38 mW each            118.0 mW                        tile-signoff-10
-   Power in the eight memories (section 9)             43.9 mW                         top-signoff-11
-   Power in the top's own cells                        13.6 mW                         top-signoff-11
-   IR drop of the top, worst in the band               1.33% VDD, 1.34% VSS    2%      top-signoff-11
-   IR drop of the tile alone                           0.44% VDD, 0.32% VSS    1%      tile-signoff-10
-   IR drop at the tiles, top's drop plus tile's own    0.70% VDD, 0.62% VSS    3%      top-signoff-11
+   Power of the block                                  177.1 mW                        top-signoff-13
+   Power in the tiles and memories                     162.0 mW                        top-signoff-13
+   Power in the sixteen tiles, 7.38 mW each            118.0 mW                        tile-signoff-14
+   Power in the eight memories (section 9)             44.0 mW                         top-signoff-13
+   Power in the top's own cells                        15.1 mW                         top-signoff-13
+   IR drop of the top, worst in the band               1.60% VDD, 1.28% VSS    2%      top-signoff-13
+   IR drop of the tile alone                           0.44% VDD, 0.32% VSS    1%      tile-signoff-14
+   IR drop at the tiles, top's drop plus tile's own    0.72% VDD, 0.62% VSS    3%      top-signoff-12
    ==================================================  ======================  ======  ==============
 
-The top's worst drop lies in the band, at the clock buffer ``wire7086`` of
-the register tree's root (x = 148.6 um, y = 112.1 um).
+The top's worst drop lies in the band, on VDD at the clock buffer
+``clkbuf_3_1_0_clk_trunk_regs`` of the register tree (x = 157.2 um,
+y = 123.9 um) and on VSS at ``delaybuf_1_clk`` (x = 267.2 um,
+y = 125.3 um).
 
 6 Reset
 =======
@@ -429,8 +434,8 @@ chip must allow for that:
 The view check (``make check-view``) places the view in a wrapper with the
 port delays of the interface description and compares the setup and hold
 slack of every port with the flat run over both levels, at SS and FF. It
-fails where a port differs by more than 5 ps. In run top-signoff-11 all
-854 checks read within 0.09 ps of flat at both corners; the two checks of
+fails where a port differs by more than 5 ps. In run top-signoff-12 all
+854 checks read within 0.09 ps of flat at SS and 0.07 ps at FF; the two checks of
 ``scan_en`` have no path on either side.
 
 The views of the tile are made the same way, with these differences. Its
@@ -474,27 +479,27 @@ rest on those views.
      - The typical Liberty is read at SS and at FF. The memories' own
        delays are derated by 10% (0.90 early, 1.10 late) instead of the 5%
        of every other cell.
-     - top-signoff-11
+     - top-signoff-13
    * - Memory clock pins
      - The views give no clock tree path, so the clock pins hang on leaves
-       of the register tree. They are reached at 440.9 to 487.8 ps at SS
-       and 300.3 to 341.1 ps at FF (midpoints of early and late arrival,
-       ``scripts/memory_clock.tcl`` on the final top of run top-eco-14).
-     - top-signoff-11
+       of the register tree. They are reached at 396.4 to 482.5 ps at SS
+       and 268.2 to 329.9 ps at FF (midpoints of early and late arrival,
+       the flat runs of the make of run top-signoff-12).
+     - top-signoff-12
    * - Power and IR drop
      - The typical Liberty power, about 3.0 mW a macro on the workload,
        plus a fixed 3 mW for each ``fakeram_256x64`` and 2 mW for each
-       smaller macro, 43.9 mW in all.
-     - top-signoff-11
+       smaller macro, 44.0 mW in all.
+     - top-signoff-13
    * - Layout
      - The memories are empty cells in ``tva.gds``, so the layout checks
        of the block saw nothing inside their outlines. The chip must merge
        the memories' layout.
-     - top-signoff-11
+     - top-signoff-13
    * - Simulation
      - The project's own behavioural model of each macro, with plain
        writes and the kit's ports.
-     - top-signoff-11
+     - top-signoff-13
 
 The hand-off Liberty views do not depend on the memories directly,
 because no port path passes through a memory. When corner views of the
@@ -511,16 +516,15 @@ and for the flow that built them.
   slack figure is optimistic until the next extraction.
 - The ECO's first two rounds load both corners in one session, and only
   the third round judges hold at the fast corner alone.
-- The signed-off top has +6.9 ps of hold at FF and +1.1 ps of flat setup
-  at SS, on the tile's own broadcast path (``norm_t_probability`` into
-  ``term_t``, +1.0 ps in the tile alone). The clock slew at the top's
-  registers is 59.1 ps against 60 ps (47.6 ps in run top-signoff-7). The
-  worst pin is ``g_segment[0].u_segment.segment_busy``, at the far end of
-  the leaf net ``clknet_leaf_24_clk_trunk_regs`` (13 registers, 22.1 fF).
-  In a path report at TT on the final top of run top-eco-14, the edge
-  slows from 17.4 ps at the leaf buffer to 58.8 ps at that pin, with
-  18.6 ps of wire delay, because the register stands far from its leaf's
-  other loads.
+- The signed-off top has +8.1 ps of setup at SS (+20.2 ps in release
+  1.0), +4.8 ps of hold at FF and +1.1 ps of flat setup at SS, on the
+  tile's own broadcast path (``norm_t_probability`` into ``term_t``,
+  +1.0 ps in the tile alone). The top's worst setup path runs from
+  ``g_segment[3].u_segment.capture_key[39]`` to ``segment_key[3]`` in the
+  same node. The clock slew at the top's registers is 41.5 ps at TT
+  against 60 ps (59.1 ps in release 1.0, at the far end of a leaf net
+  whose register stood far from the leaf's other loads; the tree stage now
+  cuts such leaves).
 - The top's Liberty views are exact only at the constraints' port
   conditions (section 8), which are ``BUFx4_ASAP7_75t_R`` on every input,
   4 fF on ``trk_ready`` and 10 fF on the other outputs. The setup and hold
@@ -565,8 +569,8 @@ and for the flow that built them.
   no cell row between the tiles. BUFx12f drivers, which the loop now puts
   in, left one port over 288 ps (317.6 ps) on that database before any
   rerouting. The ports' placement is the cause and stays as it is.
-- The late stages' recipes in ``flow/top/late.mk`` are not part of any
-  stage's hash.
+- The top's clock tree stage hashes ``flow/top/late.mk``, so a change to
+  any late stage's recipe runs the top again from its clock tree.
 - A build from an empty folder is long, about 9 hours in all. In run
   top-eco-13 the tile took 34 minutes, the top from floorplan to its ECO
   2 hours 20 minutes and the timing pass's two rounds 1 hour 50 minutes.
@@ -578,8 +582,12 @@ and for the flow that built them.
 - The memories have only typical timing views, so top figures near them
   are estimates (section 9).
 
-The flow after release 1.0 routes and repairs the top in one session and
-routes only what each repair changed. It has not yet built the top end to
-end. A repair pass that adds many cells leaves router violations under the
-wires of nets that it did not change, and then falls back to a full route
-(run top-eco-16).
+The head's ECO routes the whole die afresh after each pass that places
+cells, in six sessions (run top-eco-28), at 25 minutes a route at 12
+threads. The incremental route in one session stopped on shorts between
+a pass's new nets and the wires of unchanged nets, or cells placed under
+them, in passes of 122 and 261 changed nets (runs top-eco-25 to
+top-eco-28); it is kept only for the last session's threshold swaps and
+hold buffers, which changed nothing in run top-eco-28. The head's top has
+not been built end to end in one make: its ECO joins sessions run at
+three commits on databases handed on by copy.

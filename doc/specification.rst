@@ -633,6 +633,13 @@ more cells than the estimate of 447,000. Repair for the 941 ps clock, hold
 repair, scan and the clock trees add 23% to the synthesized count, mostly
 as buffers (21% of the placed cells).
 
+At the head, where each segment node keeps its own forward, normalizer and
+tile reset registers, the flow's synthesis of the top gives 14,521 cells
+and the block 398,985. Its signed-off databases (tile of run top-eco-17,
+equal to release 1.0's, top of run top-eco-28) place 22,498 standard
+cells in the top, 3,413 of them sequential, and 488,818 in the block,
+22.5% over the synthesized count (``runs/cell-count-top-eco-28.txt``).
+
 16 RTL freeze
 =============
 

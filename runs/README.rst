@@ -94,6 +94,12 @@ route are read with both corners in one session.
    top-eco-26            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-25.rst
    top-eco-27            top, L=3   eco       n/a           n/a        n/a       0      n/a             top-eco-25.rst
    tile-signoff-13       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-eco-25.rst
+   top-eco-28            top, L=3   cts       +5.5          0.0        +14.5 FF  n/a    n/a             top-eco-28.rst
+   top-eco-28            top, L=3   grt       +5.0          0.0        +15.0     0      n/a             top-eco-28.rst
+   top-eco-28            top, L=3   eco       +8.1          0.0        +4.8 FF   0      n/a             top-eco-28.rst
+   tile-signoff-14       tile, L=3  sign-off  +1.0          0.0        +5.7 FF   0      3,526           top-signoff-12.rst
+   top-signoff-12        top, L=3   sign-off  +8.1          0.0        +4.8 FF   0      3,136           top-signoff-12.rst
+   top-signoff-13        top, L=3   sign-off  +8.1          0.0        +4.8 FF   0      3,136           top-signoff-12.rst
    ====================  =========  ========  ============  =========  ========  =====  ==============  ============================
 
 2 Pictures
@@ -113,7 +119,10 @@ ImageMagick:
 ``top-route.png`` from ``5_route.odb`` of run top-route-2, before its ECO,
 and ``top-eco.png`` from ``6_final.odb`` of run top-eco-14, the top of
 runs top-signoff-10 and top-signoff-11. ``top-eco-23-route.png`` shows the top of run
-top-eco-23 after its detailed route, before the ECO passes. ``top-signoff-10-paths.txt`` and
+top-eco-23 after its detailed route, before the ECO passes, and
+``top-eco-28.png`` the final top of run top-eco-28, the top of runs
+top-signoff-12 and top-signoff-13. ``top-signoff-12-paths.txt``,
+``top-signoff-10-paths.txt`` and
 ``tile-signoff-9-paths.txt`` (and those of runs top-signoff-8 and
 tile-signoff-7) hold the worst path of each mode at SS (setup) and FF
 (hold) from those runs' sign-off reports, cut out by
@@ -200,3 +209,13 @@ and 10 um, a move of the cells within 1 um and a mirror of the cells at
 the shorts. Both shorts stayed at the same boxes through every try, and
 the tile's sign-off with the release bars passed again in run
 tile-signoff-13 (record ``top-eco-25.rst``).
+
+Run top-eco-28 routed the ECO's structure pass afresh in a new session,
+with no violation where the incremental route had kept two shorts; the
+incremental route of the repair pass then stopped at 10 shorts, so the
+ECO stage became six sessions in which each pass that places cells hands
+its result to a fresh router. Its top reached +8.1 ps of setup at SS and
++4.8 ps of hold at FF, and both levels passed the sign-off with the
+release bars at the head: runs tile-signoff-14 and top-signoff-13, after
+run top-signoff-12 renewed the top's record (records ``top-eco-28.rst``
+and ``top-signoff-12.rst``).
