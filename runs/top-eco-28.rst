@@ -82,8 +82,9 @@ How the sessions of this run were made:
   flow log), as it had in the run of section 2 against earlier runs, with
   the same figures.
 - The first two sessions were not run again. Their code is that of
-  section 2, moved into ``route_afresh`` and ``hand_off_placed``, and the
-  databases of section 2 were copied back.
+  section 2, moved into ``route_afresh`` and ``hand_off_placed`` (and, at
+  commit af21ac0, the tile input buffering into ``buffer_tile_inputs``),
+  and the databases of section 2 were copied back.
 - The third session, ``eco_repair.tcl``, was run by the stage's own
   command (``make -n top-eco``) at commit 4885dcd. It repeated section 2's
   figures: +9.3 ps of setup, +8.1 ps of hold and 261 changed nets.
